@@ -1,0 +1,191 @@
+Conesus-PPE interface
+=====================
+
+This note gives everything that is seen at the ports and in the registers of
+``ppe``. The arithmetic and the schedule are in ``plan.rst``.
+
+Ports
+-----
+
+==================  =====  ======  =========  ======  =================================================
+port                dir    width   clock      side    function
+==================  =====  ======  =========  ======  =================================================
+``core_clk``        in     1                  south   engine and pass-through clock, 1.0 GHz
+``core_rst_n``      in     1       async      south   engine reset, active low
+``ring_clk``        in     1                  north   register ring clock, 100 MHz
+``ring_rst_n``      in     1       async      north   ring node reset, active low
+``pt_rst_n``        in     1       async      west    pass-through reset (the neighbor's), active low
+``cap_valid``       in     1       core_clk   south   capture word valid
+``cap_data``        in     64      core_clk   south   capture word
+``cap_ready``       out    1       core_clk   south   capture port can take a word
+``pt_in_valid``     in     1       core_clk   west    neighbor's bus valid
+``pt_in_data``      in     512     core_clk   west    neighbor's bus data
+``pt_out_valid``    out    1       core_clk   east    neighbor's bus valid, two cycles later
+``pt_out_data``     out    512     core_clk   east    neighbor's bus data, two cycles later
+``done``            out    1       core_clk   north   the last run has ended
+``ring_in_valid``   in     1       ring_clk   north   ring flit valid
+``ring_in_data``    in     48      ring_clk   north   ring flit
+``ring_in_id``      in     6       ring_clk   north   this node's ring address, static
+``ring_out_valid``  out    1       ring_clk   north   ring flit valid
+``ring_out_data``   out    48      ring_clk   north   ring flit
+``scan_en``         in     1       static     south   scan shift enable
+``test_mode``       in     1       static     south   test mode, bypasses the reset synchronizers
+``scan_in``         in     16      shift      south   scan chain inputs
+``scan_out``        out    16      shift      south   scan chain outputs
+==================  =====  ======  =========  ======  =================================================
+
+``cap_ready``, ``done``, ``pt_out_*`` and ``ring_out_*`` come straight from
+flip-flops, and ``cap_data`` and ``ring_in_*`` are registered at the port. In
+functional mode ``scan_en`` and ``test_mode`` are held low.
+
+Capture port
+------------
+
+A word is transferred on a rising ``core_clk`` edge at which ``cap_valid`` and
+``cap_ready`` are both high. The words of a block arrive in time order, sample
+0 first, and the 256th word completes the block. ``cap_data`` need not be held
+while ``cap_valid`` is low, and ``cap_valid`` may rise or fall at any time.
+
+``cap_ready`` is high only during a run, outside reset, while CAP is free and
+while the run still needs blocks. It falls after the 256th word of a block, so
+at most one block waits in CAP. It stays low while the forward transform reads
+CAP, and rises again once CAP has been read and more blocks are needed. It is
+low in the cycle after a core reset is applied and during ABORT handling, and a
+word presented then is not taken. After a core reset or an ABORT the fill count
+restarts at 0, so the first word taken after the next START is sample 0 of a
+block.
+
+Pass-through
+------------
+
+A word presented with ``pt_in_valid`` high on edge ``n`` appears on
+``pt_out_data`` with ``pt_out_valid`` high after edge ``n + 2``. Data with
+valid low is not passed, and ``pt_out_data`` then holds its last valid word.
+Neither a core reset nor ABORT affects the bus. During a pass-through reset
+``pt_out_valid`` is low and words are dropped, and the first word passed is
+the one sampled on the third ``core_clk`` edge after ``pt_rst_n`` rises.
+
+Done flag
+---------
+
+``done`` rises when a run has ended, normally or by ABORT, and the ring node
+has acknowledged the end, so the configuration lock is already released. It
+stays high until the next START is accepted or a core reset is applied. It is
+low after reset.
+
+Ring flit
+---------
+
+A flit is 48 bits: ``{op[1:0], node[5:0], addr[7:0], data[31:0]}``, with
+``op`` in bits [47:46].
+
+====  ================  =====================================================
+op    name              handling by this node
+====  ================  =====================================================
+00    none              passed unchanged
+01    write             if ``node`` equals ``ring_in_id``, written; passed unchanged
+10    read request      if ``node`` equals ``ring_in_id``, returned as a read response
+                        with ``data`` filled; otherwise passed unchanged
+11    read response     passed unchanged
+====  ================  =====================================================
+
+Every flit sampled with ``ring_in_valid`` high on ``ring_clk`` edge ``n``
+leaves on ``ring_out_data`` with ``ring_out_valid`` high after edge ``n + 2``,
+in order and one per cycle. A read of an unmapped address returns 0, and a
+write to an unmapped address or a read-only field is ignored. During a ring
+reset and until the node is out of reset (the third ``ring_clk`` edge after
+``ring_rst_n`` rises) flits are dropped and ``ring_out_valid`` is low.
+
+Registers
+---------
+
+All registers are 32 bits. Fields not listed read as 0. "lock" is the
+configuration lock, held from an accepted START until the ring has seen the end
+of the run.
+
+=======  ============  ======  ==========  =========================================================
+addr     name          access  reset       fields
+=======  ============  ======  ==========  =========================================================
+0x00     ID            R       see below   [7:0] LANES, [31:8] 0x505045
+0x01     CONTROL       W                   [0] START, [1] ABORT; reads as 0
+0x02     STATUS        R/W1C   0           see below
+0x03     NUM_STEPS     RW      1           [6:0] steps per block, 1 to 64
+0x04     NUM_BLOCKS    RW      1           [15:0] blocks per run, 1 to 32,768
+0x05     GUARD         RW      0           [6:0] samples excluded at each end of a block
+0x06     PHASE_START   RW      0           [23:0] phase coefficient of step 0
+0x07     PHASE_STEP    RW      0           [23:0] coefficient increment per step
+0x08     STEP_GAP      RW      0           [15:0] idle core cycles after each step
+0x09     ACC_ADDR      RW      0           [6:0] ACC address, [31] READY (read only)
+0x0A     ACC_LO        R       0           [31:0] low half of the last ACC word read out
+0x0B     ACC_HI        R       0           [31:0] high half of the last ACC word read out
+=======  ============  ======  ==========  =========================================================
+
+STATUS fields:
+
+=======  ============  =========================================================================
+bits     name          meaning
+=======  ============  =========================================================================
+[0]      BUSY          the lock is held
+[1]      DONE          the last run has ended; cleared by an accepted START
+[2]      ABORTED       the last run was ended by ABORT or by a core reset; cleared by an accepted START
+[3]      REFUSED       sticky; a write or START was refused; cleared by writing 1 to it
+[4]      CORE_READY    the ring sees the core out of reset and idle
+[13:8]   STEP          step index of the run in progress, or of the last one
+[30:16]  BLOCK         block index of the run in progress, or of the last one
+=======  ============  =========================================================================
+
+STEP and BLOCK are a snapshot that the ring node refreshes about every 60 ns.
+They are 0 after a ring reset until the first refresh.
+
+Configuration writes (addresses 0x03 to 0x08) are refused while the lock is
+held. A refused write leaves the register unchanged and sets REFUSED. A write
+of NUM_STEPS outside 1 to 64 or of NUM_BLOCKS outside 1 to 32,768 is refused in
+the same way.
+
+START is accepted when the lock is free and CORE_READY is 1. The node then sets
+the lock and BUSY, clears DONE and ABORTED, and sends the start request with the
+configuration to the core. START is refused, with REFUSED set, while the lock
+is held or while CORE_READY is 0. ABORT is taken only while the lock is held
+and is otherwise ignored. Writing START and ABORT together is taken as ABORT.
+
+A write to ACC_ADDR starts a readout of that ACC word and clears READY. When the
+word arrives, ACC_LO and ACC_HI take it and READY is set. A write to ACC_ADDR
+while a readout is pending is refused. A readout pending at a core reset is
+dropped, with READY left at 0, and a new readout may then be started. After a
+ring reset no readout is pending.
+
+Requests that meet
+------------------
+
+==================================================  ============================================================
+case                                                outcome
+==================================================  ============================================================
+readout of an ACC word that the engine is updating  the engine's read-modify-write of one word is not split; the
+                                                    readout returns the word as it was before or after that
+                                                    step's update, and the order is free
+readout during a run, of a word not yet updated     the value before the run (undefined before a step's first
+                                                    block)
+configuration write during a run                    refused, REFUSED set, register unchanged
+START during a run                                  refused, REFUSED set
+START while the core is in reset                    refused, REFUSED set (CORE_READY is 0)
+START and ABORT in one write                        taken as ABORT
+ABORT while idle                                    ignored
+ABORT mid-step                                      the step is dropped; ACC holds every finished step, and an
+                                                    update in progress is completed
+capture of the next block while the forward         ``cap_ready`` is low while the loader reads CAP; the next
+transform reads CAP                                 block is taken after that read
+capture word while CAP holds an unread block        not taken (``cap_ready`` low)
+STEP_GAP pacing                                     the gap follows every step, including the last step of a
+                                                    block; a block's forward transform starts after it
+core reset during a run                             run aborted, ABORTED set, lock released, ``done`` low
+ring reset during a run                             run continues; ``done`` rises at its end
+configuration write in the first ring cycle         accepted
+after ``done`` rises
+START in the first ring cycle after ``done`` rises  accepted
+==================================================  ============================================================
+
+Figures
+-------
+
+The testbench prints ``FIGURE step_cycles N``, the mean step period of the
+sustained workload, and ``FIGURE lanes N``, read from the ID register.

@@ -1,0 +1,389 @@
+Conesus-PPE specification
+=========================
+
+Conesus-PPE is the longitudinal power profile estimator of a 400G coherent
+pluggable DSP. It estimates optical power against distance along the fiber by
+the correlation method. The host streams blocks of 256 samples of the
+remodulated reference field and of the equalizer residual. For each block we
+transform both fields once. For each distance step we then rotate the four
+spectra by that step's partial dispersion, transform them back, cube the
+reference and correlate it with the residual. The complex sums of up to 64
+steps build up over up to 32,768 blocks and are read out over a register ring.
+
+The block is one flat hard macro, ``ppe``, on ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C). It holds about 50,000 placed cells and seven SRAM macros. A 512-bit
+slice of a neighbor's soft-decision bus crosses it west to east through two
+register stages that belong to the neighbor.
+
+The ports, the ring flit and the registers are given in ``interface.rst``. The
+Python model in ``model/`` is the executable form of the arithmetic below and
+is bit-exact with the RTL.
+
+Units
+-----
+
+=====================  ==========================================================
+module                 function
+=====================  ==========================================================
+``ppe``                top level, parameter ``LANES`` (2 or 4)
+``ppe_passthru``       two stages of the neighbor's bus, own reset ``pt_rst_n``
+``ppe_capture``        valid/ready port, CAP write, block fill count
+``ppe_loader``         reads CAP or SPEC in bit-reversed order, does DIT stage 1
+``ppe_phase_gen``      phase of each bin for the current step
+``ppe_sine_table``     quarter-wave table, 12-bit cosine and sine
+``ppe_rotator``        four complex multipliers, one per stream, same phase
+``ppe_fft_lane``       one radix-2 butterfly per cycle and its WORK macro
+``ppe_correlator``     one correlator lane, 48-bit running sums
+``ppe_accumulator``    ACC read-modify-write, readout port
+``ppe_sequencer``      run, block and step schedule, stage order, pacing
+``ppe_ring_node``      ring domain: flit decode, registers, status shadows
+``ppe_cdc``            handshakes between the ring and core domains
+``ppe_sram_*``         macro wrappers with registered inputs and outputs
+``ppe_clock_gate``     integrated clock gate wrapper
+``ppe_sync``           two-stage synchronizer
+``ppe_reset_sync``     reset synchronizer with test bypass
+=====================  ==========================================================
+
+Data formats
+------------
+
+All samples are two's complement. A capture word carries one sample of each of
+the four streams.
+
+=========  ===========================
+bits       field
+=========  ===========================
+[5:0]      reference X, I
+[11:6]     reference X, Q
+[17:12]    reference Y, I
+[23:18]    reference Y, Q
+[31:24]    residual X, I
+[39:32]    residual X, Q
+[47:40]    residual Y, I
+[55:48]    residual Y, Q
+[63:56]    reserved, ignored
+=========  ===========================
+
+The loader widens every component to the 14-bit transform format. Reference
+components are shifted left by 7 and residual components by 5, so both span
+-4096 to +4096 and every complex sample has a magnitude below 5,793.
+
+A WORK word holds two 14-bit complex samples. Bits [13:0] and [27:14] are I and
+Q of the even position, bits [41:28] and [55:42] those of the odd position, and
+bits [63:56] are written as zero.
+
+A SPEC word holds bin ``b`` of all four spectra as 16-bit I/Q, in the order
+reference X, reference Y, residual X, residual Y from bit 0 upwards. Each
+spectrum takes 32 bits, I in the lower half.
+
+An ACC word is a 64-bit two's-complement sum. Address ``s`` holds the real
+part of step ``s`` and address ``64 + s`` the imaginary part.
+
+Rounding
+--------
+
+Every rounding point uses convergent rounding (round half to even). For an
+integer ``v`` and a shift ``n``, ``cr(v, n)`` is ``v`` for ``n = 0``. Otherwise
+let ``q = floor(v / 2^n)`` and ``r = v - q * 2^n``. The result is ``q + 1`` when
+``r > 2^(n-1)``, ``q + (q mod 2)`` when ``r = 2^(n-1)``, and ``q`` when
+``r < 2^(n-1)``.
+
+Transform
+---------
+
+Both directions are 256-point radix-2 decimation-in-time transforms, in place
+in the WORK macros. Position ``p`` of a stream starts with input
+``bitrev8(p)``, and after stage 8 position ``p`` holds output ``p`` in natural
+order.
+
+Stage ``s`` (1 to 8) has the half span ``h = 2^(s-1)``. For every group start
+``g`` (a multiple of ``2h``) and every ``j`` from 0 to ``h - 1`` it takes
+``a = x[g + j]`` and ``b = x[g + j + h]`` and the twiddle index
+``k = j * 2^(8-s)``, and writes::
+
+    t_re = cr(b_re * w_re - b_im * w_im, 11)
+    t_im = cr(b_re * w_im + b_im * w_re, 11)
+    x[g + j]     = cr(a + t, sh(s))      (each of I and Q)
+    x[g + j + h] = cr(a - t, sh(s))
+
+Stage 1 has ``k = 0`` and ``w = 1`` exactly, so ``t = b``. The loader does it
+while it writes the WORK macros. In stages 2 to 8 the twiddle of ``k = 0`` is
+the table value ``(2047, 0)``, like any other.
+
+The twiddle tables hold ``C(k) = min(2047, round(2048 * cos(2 pi k / 256)))``
+and ``S(k) = min(2047, round(2048 * sin(2 pi k / 256)))`` for ``k`` from 0 to
+127, rounded to the nearest integer. The forward transform uses
+``w = (C(k), -S(k))`` and the inverse transform ``w = (C(k), +S(k))``.
+
+================  ========================  =============================
+direction         sh(s), stages 1 to 8      result
+================  ========================  =============================
+forward           1 1 1 1 1 1 1 0           SPEC, 16-bit
+inverse           1 0 1 0 1 0 1 0           correlator lanes, 14-bit
+================  ========================  =============================
+
+The forward transform shifts at every stage but the last, so no value can
+exceed the input magnitude before stage 8, and stage 8 at most doubles it into
+the 16-bit SPEC field. The inverse transform shifts at odd stages only. After
+``m`` stages a position holds a ``2^m``-point sum of rotated bins, which is at
+most ``sqrt(2^m)`` times the square root of their energy, and the shifts so far
+divide by at least that much. By Parseval the energy of the rotated spectrum
+``G`` is that of the input block divided by 256, so no inverse value exceeds
+the input magnitude either. The model asserts that every butterfly result fits
+its field.
+
+Phase rotation
+--------------
+
+Step ``k`` of a run has the coefficient
+``c(k) = (PHASE_START + k * PHASE_STEP) mod 2^24``. Bin ``b`` (0 to 255) has the
+signed frequency index ``f = b`` for ``b < 128`` and ``f = b - 256`` otherwise,
+and the phase ``theta = (c(k) * f * f) mod 2^24`` in units of ``2^-24`` turns.
+
+The sine table is indexed by ``u = theta[23:14]``. Its quarter-wave ROM holds
+``T(i) = round(2047 * sin(2 pi (2i + 1) / 2048))`` for ``i`` from 0 to 255, so
+the table gives the angle ``2 pi (u + 0.5) / 1024``, and a coefficient of 0
+rotates by ``pi / 1024``, not by 0. With ``q = u[9:8]`` and ``i = u[7:0]``:
+
+=====  ================  ================
+q      cosine            sine
+=====  ================  ================
+0      T(255 - i)        T(i)
+1      -T(i)             T(255 - i)
+2      -T(255 - i)       -T(i)
+3      T(i)              -T(255 - i)
+=====  ================  ================
+
+Each of the four SPEC fields ``S`` of bin ``b`` is rotated by the same angle::
+
+    G_re = cr(S_re * cos - S_im * sin, 12)
+    G_im = cr(S_re * sin + S_im * cos, 12)
+
+The shift of 12 removes the table scale and the factor of two that stage 8 of
+the forward transform left in SPEC. ``G`` is the 14-bit input of the inverse
+transform, so the inverse input at position ``p`` is ``G`` of bin
+``bitrev8(p)``.
+
+Correlation
+-----------
+
+Stage 8 of the inverse transform pairs time samples ``t`` and ``t + 128``.
+Correlator lane 0 takes the first output of each such butterfly
+(``t`` from 0 to 127) and lane 1 the second (``t`` from 128 to 255). For each
+sample, with ``Ax``, ``Ay`` the reference and ``Rx``, ``Ry`` the residual::
+
+    P     = Ax_re^2 + Ax_im^2 + Ay_re^2 + Ay_im^2            29 bits unsigned
+    Pr    = cr(P, 8)                                         21 bits unsigned
+    Tx    = (cr(Pr * Ax_re, 10), cr(Pr * Ax_im, 10))         25 bits signed
+    Ty    = (cr(Pr * Ay_re, 10), cr(Pr * Ay_im, 10))
+    e_re  = Rx_re*Tx_re + Rx_im*Tx_im + Ry_re*Ty_re + Ry_im*Ty_im
+    e_im  = Rx_re*Tx_im - Rx_im*Tx_re + Ry_re*Ty_im - Ry_im*Ty_re
+
+The term ``e = conj(Rx) Tx + conj(Ry) Ty`` is kept exact (a rounding shift of
+0). With 14-bit inputs ``|P| <= 2^28``, ``|Pr| <= 2^20``, every component of
+``T`` lies within ``2^23`` and every component of ``e`` within ``2^38``. The
+model asserts this bound on every term.
+
+A sample counts when ``GUARD <= t <= 255 - GUARD``. Each lane adds its counted
+terms into a 48-bit running sum for the real and the imaginary part, one term
+per cycle. 128 terms stay within ``2^45``, so the running sum never wraps.
+
+Step sums
+---------
+
+At the end of step ``k`` of block ``n`` the block sum is the sum of both lanes,
+within ``2^46``. The accumulator then updates ACC::
+
+    ACC[k]      = (n == 0 ? 0 : ACC[k])      + sum_re
+    ACC[64 + k] = (n == 0 ? 0 : ACC[64 + k]) + sum_im
+
+Block 0 writes without reading, so no clear pass is needed and no content from
+power-up or an earlier run can leak into a run. 32,768 blocks stay within
+``2^61``. Addresses of steps at or above NUM_STEPS are not written.
+
+Schedule
+--------
+
+A run processes NUM_BLOCKS blocks. For each block the sequencer waits until
+CAP holds a full block, runs the forward transform, releases CAP to the capture
+port, and then runs NUM_STEPS steps. Each step has these phases.
+
+1. Rotate and load. The loader reads SPEC in bit-reversed order, two bins for
+   each WORK word, rotates them, does stage 1 and writes all four WORK macros
+   (256 cycles).
+2. Stages 2 to 8. A stage reads the word pairs ``(i, i + h/2)`` over two
+   cycles and writes both words back, one butterfly per cycle per lane. A stage
+   starts once the last write of the stage before it has reached the macro.
+3. Stage 8 sends its outputs to the two correlator lanes instead of WORK.
+4. The correlator pipeline drains and the accumulator updates ACC.
+5. The sequencer waits STEP_GAP idle cycles.
+
+The forward transform loads from CAP instead of SPEC, without rotation, runs
+stages 2 to 7 in WORK, and writes stage 8 into SPEC at half rate, since SPEC has
+one port and every word holds all four spectra.
+
+At ``LANES`` = 4 each lane serves one stream. At ``LANES`` = 2 lane 0 takes
+reference X and then residual X (WORK0, then WORK2) and lane 1 takes reference
+Y and then residual Y (WORK1, WORK3). The reference pass writes its stage 8
+back into WORK0 and WORK1, and the residual pass reads those finished samples in
+step with its own stage 8, so the correlators see all four streams aligned.
+``LANES`` = 3 is rejected at elaboration.
+
+The step period is the interval between the starts of consecutive steps of
+one block. Its bound is 1,400 cycles at 4 lanes and 2,450 at 2 lanes. The
+forward transform cannot overlap a step, since it needs SPEC, the WORK macros
+and the lanes, so it is budgeted on its own.
+
+===============================================  ==========  ==========
+phase, cycles                                    4 lanes     2 lanes
+===============================================  ==========  ==========
+rotate and load, with stage 1                    256         256
+stages 2 to 8                                    about 952   about 1,904
+correlator drain and ACC update                  about 20    about 20
+step period at STEP_GAP = 0                      about 1,230 about 2,180
+forward transform, once per block                about 1,600 about 2,300
+===============================================  ==========  ==========
+
+The capture port fills CAP with the next block while the steps of the current
+one run. It is stalled (``cap_ready`` low) while CAP holds a block that the
+forward transform has not yet read, and while the loader reads it.
+
+Runs, abort and reset
+---------------------
+
+A run starts when the ring accepts START (see ``interface.rst``). The core
+copies the configuration into its own registers at that point, so a later ring
+reset or register write does not change a run in progress. The run ends after
+the ACC update of the last step of the last block, or when ABORT is taken.
+
+ABORT is accepted only during a run. The core stops within a few cycles. An
+ACC update that has begun is completed, so ACC holds the complete sums of
+every step that finished. The block in CAP and the capture fill count are
+discarded. The end of the run is then reported as for a normal end, with the
+aborted status bit set. ABORT stops a run whose host has stalled the capture
+port.
+
+The three resets are asynchronous at their pins and synchronized in their own
+domain by two flip-flops. Logic resets synchronously from the synchronizer
+output, because the kit's scan flip-flops have no asynchronous reset. With
+``test_mode`` high the synchronizer output is taken from the pin. Every clock
+gate enable is ORed with its domain's synchronized reset, so a synchronous
+reset reaches every gated register. A reset pin must be held low for at least 8
+cycles of its clock.
+
+Core reset alone
+  The run in progress is aborted, ``cap_ready`` and ``done`` are low, and the
+  capture fill count restarts at 0. ACC keeps its content. The pass-through is
+  untouched. The reset is reported to the ring node, which clears its
+  configuration lock, any pending START, ABORT or readout request and any
+  half-done handshake, and sets the aborted status bit if a run was active.
+  The core stays in reset after the synchronized reset falls until the ring
+  node has acknowledged the reset through a synchronizer, so a reset of any
+  length is seen by the ring and no request from before it can start a run
+  after it. A ring node that is itself in reset counts as having acknowledged.
+  The core leaves reset within 4 ring cycles and 4 core cycles after
+  ``core_rst_n`` rises.
+
+Ring reset alone
+  The registers take their reset values and flits in flight are dropped. A run
+  in progress continues on the configuration that it took at START. The core
+  clears its half-done status and readout handshakes, but it keeps the end of
+  run notice pending until the ring node acknowledges it. The node repeats the
+  handshake once it leaves reset, so ``done`` still rises at the end of the
+  run. The node is out of reset from the third ``ring_clk`` edge after
+  ``ring_rst_n`` rises. Flits sampled on the first two edges are dropped, and
+  ``ring_out_valid`` stays low until then. This is the ring's reset recovery
+  time of three cycles.
+
+Pass-through reset alone
+  Both valid flags are cleared, so ``pt_out_valid`` is low within one cycle of
+  the synchronized reset. Words presented during the reset are dropped, as the
+  neighbor's own stages do. The first word passed is the one sampled on the
+  third ``core_clk`` edge after ``pt_rst_n`` rises. Data flip-flops are not
+  reset.
+
+Clock domain crossings
+----------------------
+
+Every crossing between ``ring_clk`` and ``core_clk`` goes through ``ppe_cdc``.
+Single control levels cross through two-stage synchronizers and form four-phase
+request and acknowledge handshakes. Multi-bit values (the configuration, the
+status snapshot, the readout data) are held stable by their sender while the
+request is high and are sampled by the receiver only after it has seen the
+synchronized request, so they are qualified by that synchronizer.
+
+================  ===========  =====================================================
+handshake         requester    purpose
+================  ===========  =====================================================
+core reset        core         the ring clears its lock and requests, then acknowledges
+start             ring         the core copies the configuration and starts a run
+abort             ring         the core ends the run
+run end           core         the ring releases its lock, then ``done`` rises
+status            ring         the core returns busy, block and step indices
+readout           ring         the core reads one ACC word and returns it
+================  ===========  =====================================================
+
+The core drops its busy flag in the cycle in which it raises the run-end
+request, and the ring node acknowledges the run end only once it sees busy low.
+``done`` rises on that acknowledgement. By then the lock is released and the
+ring sees the core idle, so a configuration write or START in the first ring
+cycle after ``done`` is accepted.
+
+Pass-through
+------------
+
+The pass-through has two stages of 512 data bits and a valid flag. Each data
+stage loads only when its valid input is high, through clock gates of at most
+32 flip-flops each whose enable is the valid flag ORed with the pass-through
+reset. The neighbor owns its latency of exactly two cycles. It shares only the
+clock and the scan chains with the engine, and has its own reset ``pt_rst_n``
+on ``core_clk``, so an engine reset or ABORT never cuts the bus.
+
+Clocks and modes
+----------------
+
+================  ============  ============  ==========================
+clock             func period   shift period  uncertainty setup / hold
+================  ============  ============  ==========================
+``core_clk``      1.0 ns        10 ns         30 / 10 ps
+``ring_clk``      10 ns         10 ns         300 / 10 ps
+================  ============  ============  ==========================
+
+The clocks are asynchronous. The modes are ``func`` and ``shift`` (scan shift,
+``scan_en`` = 1 and ``test_mode`` = 1). Setup is met at SS (0.63 V, 100 C) and
+hold at SS and FF, with 5% on-chip variation and extracted parasitics.
+
+Scan is full, with 16 chains. Chains 0 to 13 are on ``core_clk`` and chains 14
+and 15 on ``ring_clk``, and no chain mixes clocks or ends on the first stage of
+a synchronizer. Clock gates take ``scan_en`` on their test enable.
+
+Power and gating
+----------------
+
+At least 90% of flip-flops, pass-through included, sit behind clock gates. An
+idle engine stops every engine clock gate, so only the clock tree above the
+gates, the ungated flip-flops and leakage remain. Standard-cell power without
+the pass-through must stay at most 15% of full load when idle and at most 38%
+at quarter duty (STEP_GAP of three step periods). Cells use LVT and SLVT, with
+SLVT at most 25% of cells. Macro power for the drop analysis is 4 mW for CAP,
+each WORK macro and ACC, and 7 mW for SPEC. Static drop is at most 3% per rail.
+
+Memories
+--------
+
+=========  ======================  ============  =====  =================================
+name       kit cell                size (um)     ports  use
+=========  ======================  ============  =====  =================================
+CAP        fakeram_256x64          16.72 x 42.0  1RW    one captured block
+WORK0..3   fakeregfile_128x64      8.36 x 33.6   1R1W   reference X, reference Y,
+                                                        residual X, residual Y
+SPEC       fakeram_256x128         16.72 x 84.0  1RW    four spectra of the current block
+ACC        fakeram7_128x64         16.72 x 21.6  1RW    step sums
+=========  ======================  ============  =====  =================================
+
+Every macro output is registered before any logic and every macro input comes
+from a register, inside the ``ppe_sram_*`` wrappers. The macros' Liberty views
+are typical only, so they are timed with a 10% derate and every figure that
+rests on them is an estimate. The kit's simulation models of
+fakeregfile_128x64 and fakeram7_128x64 do not match their LEF pins, so we
+use our own models for all four macro types.
