@@ -64,6 +64,8 @@ valid low is not passed, and ``pt_out_data`` then holds its last valid word.
 Neither a core reset nor ABORT affects the bus. During a pass-through reset
 ``pt_out_valid`` is low and words are dropped, and the first word passed is
 the one sampled on the third ``core_clk`` edge after ``pt_rst_n`` rises.
+``pt_out_data`` is undefined during a pass-through reset and until the first
+word after it is passed.
 
 Done flag
 ---------
@@ -175,8 +177,9 @@ ABORT mid-step                                      the step is dropped; ACC hol
 capture of the next block while the forward         ``cap_ready`` is low while the loader reads CAP; the next
 transform reads CAP                                 block is taken after that read
 capture word while CAP holds an unread block        not taken (``cap_ready`` low)
-STEP_GAP pacing                                     the gap follows every step, including the last step of a
-                                                    block; a block's forward transform starts after it
+STEP_GAP pacing                                     the gap follows every step but the last of the run,
+                                                    including the last step of a block; a block's forward
+                                                    transform starts after it
 core reset during a run                             run aborted, ABORTED set, lock released, ``done`` low
 ring reset during a run                             run continues; ``done`` rises at its end
 configuration write in the first ring cycle         accepted

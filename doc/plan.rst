@@ -216,7 +216,8 @@ port, and then runs NUM_STEPS steps. Each step has these phases.
    starts once the last write of the stage before it has reached the macro.
 3. Stage 8 sends its outputs to the two correlator lanes instead of WORK.
 4. The correlator pipeline drains and the accumulator updates ACC.
-5. The sequencer waits STEP_GAP idle cycles.
+5. The sequencer waits STEP_GAP idle cycles, except after the last step of the
+   run, which ends the run.
 
 The forward transform loads from CAP instead of SPEC, without rotation, runs
 stages 2 to 7 in WORK, and writes stage 8 into SPEC at half rate, since SPEC has
