@@ -1,0 +1,98 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST PINS
+# Scan shift: every flip-flop takes its scan input, and the reset
+# synchronizers pass their pins straight through.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The macros have typical views only, so they get twice the margin.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# CORE_CLK: SCAN CHAINS 0 TO 13
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                                 scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                                  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_input_delay {*}$core_edge -max 4000 $core_scan_inputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_output_delay {*}$core_edge -max 4000 $core_scan_outputs
+
+# CORE_CLK: FUNCTIONAL PORTS
+set core_inputs [get_ports {cap_valid cap_data[*] pt_in_valid pt_in_data[*]}]
+set core_outputs [get_ports {cap_ready pt_out_valid pt_out_data[*] done}]
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_input_delay {*}$core_edge -max 4000 $core_inputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+set_output_delay {*}$core_edge -max 4000 $core_outputs
+
+# RING_CLK: SCAN CHAINS 14 AND 15
+set ring_scan_inputs [get_ports {scan_in[14] scan_in[15]}]
+set ring_scan_outputs [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$ring_edge -min 0 $ring_scan_inputs
+set_input_delay {*}$ring_edge -max 4000 $ring_scan_inputs
+set_output_delay {*}$ring_edge -min 0 $ring_scan_outputs
+set_output_delay {*}$ring_edge -max 4000 $ring_scan_outputs
+
+# RING_CLK: FUNCTIONAL PORTS
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_id[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_input_delay {*}$ring_edge -max 4000 $ring_inputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+set_output_delay {*}$ring_edge -max 4000 $ring_outputs
+
+# RESETS
+# Each reset pin is timed from the clock of its synchronizer, and the bound
+# below takes the place of the cycle.
+set reset_pins [get_ports {core_rst_n ring_rst_n pt_rst_n}]
+set_input_delay {*}$core_edge 0 [get_ports {core_rst_n pt_rst_n}]
+set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+
+# The reset pins stay asynchronous in test, where they also pass the
+# synchronizers to every register they reset, so their delay is bounded to
+# half a shift cycle.
+set_max_delay 5000 -ignore_clock_latency -from $reset_pins
+
+# The tester holds the resets still while it shifts, so hold is not checked.
+set_false_path -hold -from $reset_pins
+
+# CROSSINGS
+# Only synchronizers and data that a synchronized request qualifies cross
+# between the asynchronous clocks, and no chain mixes them, so the skew is
+# bounded to half a shift cycle.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# The receiving synchronizer or qualifier takes any arrival, so hold is not checked.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# The same bound holds from the core to the ring.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Nor is hold checked from the core to the ring.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
