@@ -1,0 +1,44 @@
+BUILD ?= build/ppe
+LANES ?= 2
+SDC ?= constraints/func.sdc
+FLOW ?= flow
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL ?= $(DESIGN_FILES)
+
+# Files in the flow folder other than the stage scripts count for every layout stage.
+FLOW_SHARED := $(filter-out $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(FLOW)/place.tcl $(FLOW)/setup.tcl, \
+                $(shell find $(FLOW) -type f 2>/dev/null | sort))
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan scan place equiv ci-flow clean FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+place: $(BUILD)/4_place.odb
+equiv: $(BUILD)/equiv/synth.pass $(BUILD)/equiv/place.pass
+ci-flow: place equiv
+
+clean:
+	rm -rf $(BUILD)
+
+include tools/flow.mk
+
+# STAGE HASHES
+# A stage runs again when the content of its inputs changes, not their dates.
+# Its stamp lists the sha256 of each input and is rewritten only when that
+# list changes, so a stage whose inputs came out the same stays as it is.
+# Only inputs under BUILD are prerequisites, so that a missing source is
+# reported by name.
+built_inputs = $(filter $(BUILD)/%,$($(1)_inputs))
+
+.SECONDEXPANSION:
+$(BUILD)/stamps/%: $$(call built_inputs,$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) > $@.next && echo '$($*_words)' >> $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$* inputs changed"; fi
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) scripts/ci_checks.sh

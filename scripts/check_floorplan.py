@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+TOP_SIGNAL_LAYER = "M7"
+PIN_SIDES = {
+    "west": ["pt_in_*", "pt_rst_n"],
+    "east": ["pt_out_*"],
+    "south": ["cap_*", "core_clk", "core_rst_n", "scan_*", "test_mode"],
+    "north": ["ring_*", "done"],
+}
+BUS_PINS = ["pt_in_*", "pt_out_*"]
+BUS_LAYER = "M6"
+WEST_COLUMN = ["cap", "spec", "acc"]
+EAST_COLUMN = ["work0", "work2", "work1", "work3"]
+ORIENTATION = {"west": "FN", "east": "N"}  # MY and R0
+CORE_CHAINS = range(0, 14)
+RING_CHAINS = range(14, 16)
+
+
+def read_settings(path):
+    settings = {}
+    for match in re.finditer(r"^set\s+(\w+)\s+(\S+)", Path(path).read_text(), re.M):
+        settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(folder):
+    sizes, outputs, classes = {}, {}, {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.lef"))):
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("MACRO", "SITE"):
+                macro = words[1]
+                outputs[macro] = set()
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "CLASS" and pin is None:
+                classes[macro] = words[1]
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs[macro].add(pin)
+            elif macro and words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return sizes, outputs, classes
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(\w+)\s+\d+\s*;(.*?)^END \1", text, re.M | re.S):
+        found[match.group(1)] = [item.strip() for item in match.group(2).split(";") if item.strip()]
+    return found
+
+
+def read_def(path, sizes):
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design = {"die": [int(value) / scale for value in die.groups()], "components": {}, "pins": {}, "blockages": [], "nets": {}}
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M):
+        site, x, y, count, step = match.group(1), *(int(value) for value in match.groups()[1:])
+        rows.append((x / scale, y / scale, (x + count * step) / scale, y / scale + sizes[site][1]))
+    design["core"] = [min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[3] for row in rows)]
+    parts = sections(text)
+    for item in parts.get("COMPONENTS", []):
+        match = re.match(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item, re.S)
+        if not match:
+            name, master = item.split()[1:3]
+            design["components"][name] = (master, None)
+            continue
+        name, master, x, y, orient = match.groups()
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(x) / scale, int(y) / scale
+        design["components"][name] = (master, (x, y, x + width, y + height, orient))
+    for item in parts.get("PINS", []):
+        if "+ SPECIAL" in item or "USE POWER" in item or "USE GROUND" in item:
+            continue
+        name = item.split()[1]
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+        if not layer or not place:
+            design["pins"][name] = None
+            continue
+        x, y = int(place.group(1)) / scale, int(place.group(2)) / scale
+        box = [int(value) / scale for value in layer.groups()[1:]]
+        design["pins"][name] = (layer.group(1), x + (box[0] + box[2]) / 2, y + (box[1] + box[3]) / 2)
+    for item in parts.get("BLOCKAGES", []):
+        for rect in re.findall(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item, re.S):
+            design["blockages"].append([int(value) / scale for value in rect])
+    for item in parts.get("NETS", []):
+        name = item.split()[1]
+        connections = item.split(" + ")[0]
+        layers = re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item)
+        design["nets"][name] = (re.findall(r"\( (\S+) (\S+) \)", connections), layers)
+    return design
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)
+
+
+def check_outline(design, settings):
+    x1, y1, x2, y2 = design["die"]
+    aspect = (y2 - y1) / (x2 - x1)
+    target = float(settings["core_aspect"])
+    return abs(aspect / target - 1) <= 0.01, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.4f} against {target}"
+
+
+def check_utilization(floorplan, settings, sizes):
+    x1, y1, x2, y2 = floorplan["core"]
+    area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["components"].values())
+    utilization = area / ((x2 - x1) * (y2 - y1))
+    target = float(settings["core_utilization"])
+    return abs(utilization - target) <= 0.02, f"{100 * utilization:.1f}% at the floorplan against {100 * target:.0f}%"
+
+
+def macros_of(design, classes):
+    found = {}
+    for name, (master, box) in design["components"].items():
+        match = re.match(r"u_(\w+)_mem\.u_macro$", name.replace("\\", ""))
+        if match and classes.get(master) == "BLOCK":
+            found[match.group(1)] = box
+    return found
+
+
+def check_keepouts(design, settings, classes):
+    halo = float(settings["macro_halo"])
+    zones = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in macros_of(design, classes).values() if box]
+    zones += design["blockages"]
+    intruders = [name for name, (master, box) in design["components"].items()
+                 if box and classes.get(master) != "BLOCK" and any(overlaps(box, zone) for zone in zones)]
+    return not intruders, f"{len(intruders)} cells in halos or blockages" + (f", such as {intruders[0]}" if intruders else "")
+
+
+def side_of(design, x, y):
+    x1, y1, x2, y2 = design["die"]
+    distance = {"west": x - x1, "east": x2 - x, "south": y - y1, "north": y2 - y}
+    return min(distance, key=distance.get), min(distance.values())
+
+
+def check_pins(design):
+    misses = []
+    for name, pin in sorted(design["pins"].items()):
+        wanted = [side for side, patterns in PIN_SIDES.items() if matches(name, patterns)]
+        if pin is None:
+            misses.append(f"{name} not placed")
+            continue
+        layer, x, y = pin
+        side, distance = side_of(design, x, y)
+        if distance > 1.0:
+            misses.append(f"{name} {distance:.1f} um inside the {side} edge")
+        elif wanted and side not in wanted:
+            misses.append(f"{name} on the {side} edge")
+        if matches(name, BUS_PINS) and layer != BUS_LAYER:
+            misses.append(f"{name} on {layer}")
+    return not misses, f"{len(design['pins'])} pins, {len(misses)} misplaced" + (f", such as {misses[0]}" if misses else "")
+
+
+def check_macros(design, classes):
+    macros = macros_of(design, classes)
+    x1, y1, x2, y2 = design["core"]
+    site = 0.054
+    misses = [f"{role} missing" for role in WEST_COLUMN + EAST_COLUMN if not macros.get(role)]
+    if misses:
+        return False, ", ".join(misses)
+    for column, roles in (("west", WEST_COLUMN), ("east", EAST_COLUMN)):
+        for role in roles:
+            box = macros[role]
+            if box[4] != ORIENTATION[column]:
+                misses.append(f"{role} is {box[4]}")
+            flush = box[0] - x1 < site if column == "west" else x2 - box[2] < site
+            beside_ring = role == "acc" and y2 - box[3] < site
+            if not flush and not beside_ring:
+                misses.append(f"{role} off the {column} edge")
+        heights = [macros[role][1] for role in roles if macros[role][0] - x1 < site or column == "east"]
+        if heights != sorted(heights):
+            misses.append(f"{column} column out of order")
+    for role, box in macros.items():
+        misses += [f"{role} overlaps {other}" for other, other_box in macros.items() if other < role and overlaps(box, other_box)]
+    names = [f"{role} {box[4]} {box[0]:.3f} {box[1]:.3f}" for role, box in sorted(macros.items())]
+    return not misses, "; ".join(misses) if misses else ", ".join(names)
+
+
+def check_layers(design):
+    top = LAYERS.index(TOP_SIGNAL_LAYER)
+    high = [name for name, pin in design["pins"].items() if pin and pin[0] in LAYERS and LAYERS.index(pin[0]) > top]
+    high += [name for name, (_, layers) in design["nets"].items() if any(layer in LAYERS and LAYERS.index(layer) > top for layer in layers)]
+    return not high, f"{len(high)} signal pins or nets above {TOP_SIGNAL_LAYER}" + (f", such as {high[0]}" if high else "")
+
+
+def clock_of(design, outputs, inst_pins, inst):
+    net = inst_pins[inst].get("CLK")
+    for _ in range(64):
+        if net is None:
+            return None
+        pins = design["nets"][net][0]
+        port = next((pin for owner, pin in pins if owner == "PIN"), None)
+        if port:
+            return port
+        driver = next((owner for owner, pin in pins if owner in inst_pins and pin in outputs.get(design["components"][owner][0], ())), None)
+        if driver is None:
+            return None
+        net = inst_pins[driver].get("CLK", inst_pins[driver].get("A"))
+    return None
+
+
+def check_chains(design, outputs):
+    inst_pins = {}
+    for name, (pins, _) in design["nets"].items():
+        for owner, pin in pins:
+            inst_pins.setdefault(owner, {})[pin] = name
+    flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDFH")}
+    misses, seen = [], set()
+    for chain in range(16):
+        net = inst_pins.get("PIN", {}).get(f"scan_in[{chain}]")
+        clocks, length = set(), 0
+        while net is not None and length <= len(flops):
+            pins = design["nets"][net][0]
+            if ("PIN", f"scan_out[{chain}]") in pins:
+                break
+            stage = next((owner for owner, pin in pins if pin == "SI" and owner in flops), None)
+            if stage is None:
+                # A buffer or inverter in the chain is passed through.
+                buffer = next((owner for owner, pin in pins if pin == "A" and owner in inst_pins), None)
+                net = inst_pins[buffer].get("Y") if buffer else None
+                continue
+            seen.add(stage)
+            clocks.add(clock_of(design, outputs, inst_pins, stage))
+            length += 1
+            net = inst_pins[stage].get("QN")
+        wanted = "core_clk" if chain in CORE_CHAINS else "ring_clk"
+        if net is None or length == 0:
+            misses.append(f"chain {chain} broken")
+        elif clocks != {wanted}:
+            misses.append(f"chain {chain} on {', '.join(sorted(str(clock) for clock in clocks))}")
+    if len(seen) < len(flops):
+        misses.append(f"{len(flops) - len(seen)} flops on no chain")
+    return not misses, f"{len(seen)} flops on 16 chains" if not misses else "; ".join(misses[:4])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the placed layout against the floorplan and scan targets.")
+    parser.add_argument("build", nargs="?", default=os.environ.get("BUILD", str(ROOT / "build" / "ppe")))
+    parser.add_argument("--def", dest="placed", help="placed DEF, by default BUILD/4_place.def")
+    parser.add_argument("--floorplan-def", help="floorplan DEF, by default BUILD/2_floorplan.def")
+    parser.add_argument("--settings", default=str(ROOT / "flow" / "setup.tcl"))
+    parser.add_argument("--chains", action="store_true", help="the scan chains must be stitched")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes, outputs, classes = read_lefs(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
+    placed = read_def(args.placed or os.path.join(args.build, "4_place.def"), sizes)
+    floorplan = read_def(args.floorplan_def or os.path.join(args.build, "2_floorplan.def"), sizes)
+
+    results = [
+        ("outline", *check_outline(placed, settings)),
+        ("utilization", *check_utilization(floorplan, settings, sizes)),
+        ("keep-outs", *check_keepouts(placed, settings, classes)),
+        ("pins", *check_pins(placed)),
+        ("macros", *check_macros(placed, classes)),
+        ("layers", *check_layers(placed)),
+    ]
+    if args.chains:
+        results.append(("chains", *check_chains(placed, outputs)))
+    else:
+        print("SKIP chains: not stitched yet, checked with --chains")
+    for name, passed, detail in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+    return 0 if all(passed for _, passed, _ in results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
