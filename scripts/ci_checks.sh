@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs every check of a landing in turn and prints one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build="${BUILD:-build/ppe}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+signoff_verdict() {
+  # signoff exits 0 on PASS, OPEN and PARTIAL; FAIL and ERROR exit non-zero.
+  signoff run signoff/ppe.toml "$@"
+}
+
+step "model and script tests" python3 -m pytest tests -q
+step "sign-off lock, design, bench" signoff_verdict --only lock,design,bench
+step "flow to placement with equivalence" make ci-flow BUILD="$build"
+step "floorplan and scan targets" python3 scripts/check_floorplan.py "$build"
+step "early sign-off on the placed design" signoff_verdict --early "$build/4_place.def"
+
+for name in "${failures[@]}"; do
+  echo "FAILED: $name"
+done
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
