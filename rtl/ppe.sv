@@ -1,6 +1,6 @@
 // Top level of the power profile estimator.
 module ppe #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -29,5 +29,9 @@ foreach kind {Power Ground} {
 }
 
 file mkdir [file dirname $image]
-save_image -width 1400 {*}[concat {*}[lmap option $options {list -display_option $option}]] $image
+set width 1400
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] $image
 puts "wrote $image"

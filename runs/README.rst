@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS (0.63 V, 100 C) in
+``func`` with 5% OCV and 30 ps of uncertainty, from the flow's own timer with
+estimated wires unless the stage says otherwise. Area is standard cells plus
+macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - area (um2)
+     - record
+   * - r01, LANES = 4
+     - placement
+     - +47
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,884 (synthesis)
+     - ``r01_trial_placement.rst``
+   * - r01, LANES = 2
+     - placement
+     - +68
+     - 0
+     - not run
+     - not run
+     - not run
+     - 13,231
+     - ``r01_trial_placement.rst``
