@@ -6,8 +6,8 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SHIFT INPUT TIE
-# Every SI shares one tie-low cell until the chains are stitched by location after a
-# first placement, which removes it. The net is left alone by buffering meanwhile.
+# Every SI shares one tie-low cell until the chains are stitched by location after global
+# placement, which removes it. The net is left alone by buffering meanwhile.
 set tie_net [odb::dbNet_create $block scan_tie_low]
 set tie_cell [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_tie_low]
 [$tie_cell findITerm L] connect $tie_net
@@ -41,6 +41,20 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
+
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. Every gate takes scan_en,
+# so that every flop is clocked during shift.
+set regated 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr regated
+}
+puts "scan: $regated clock gates moved to scan_en"
 
 set left 0
 foreach inst [$block getInsts] {

@@ -23,6 +23,9 @@ EAST_COLUMN = ["work0", "work2", "work1", "work3"]
 ORIENTATION = {"west": "FN", "east": "N"}  # MY and R0
 CORE_CHAINS = range(0, 14)
 RING_CHAINS = range(14, 16)
+CHAIN_SPREAD = 2  # flops between the longest and shortest chain of a clock
+SYNC_FIRST_STAGES = ["*stage1_q*"]
+REPEATERS = ["BUF*", "INV*", "HB*"]
 
 
 def read_settings(path):
@@ -40,7 +43,7 @@ def read_lefs(folder):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("MACRO", "SITE"):
+            if words[0] == "MACRO" or (words[0] == "SITE" and macro is None):
                 macro = words[1]
                 outputs[macro] = set()
             elif macro and words[0] == "SIZE":
@@ -209,8 +212,8 @@ def check_layers(design):
     return not high, f"{len(high)} signal pins or nets above {TOP_SIGNAL_LAYER}" + (f", such as {high[0]}" if high else "")
 
 
-def clock_of(design, outputs, inst_pins, inst):
-    net = inst_pins[inst].get("CLK")
+def port_of(design, outputs, inst_pins, inst, pin="CLK"):
+    net = inst_pins[inst].get(pin)
     for _ in range(64):
         if net is None:
             return None
@@ -225,38 +228,71 @@ def clock_of(design, outputs, inst_pins, inst):
     return None
 
 
+def chain_successor(design, inst_pins, net, flops):
+    # The next stage may sit behind buffers and inverters that repair added.
+    found, queue, seen = [], [net], {net}
+    while queue:
+        for owner, pin in design["nets"][queue.pop()][0]:
+            if (owner == "PIN" and pin.startswith("scan_out[")) or (pin == "SI" and owner in flops):
+                found.append((owner, pin))
+            elif pin == "A" and matches(design["components"][owner][0], REPEATERS):
+                output = inst_pins[owner].get("Y")
+                if output is not None and output not in seen:
+                    seen.add(output)
+                    queue.append(output)
+    return found
+
+
 def check_chains(design, outputs):
     inst_pins = {}
     for name, (pins, _) in design["nets"].items():
         for owner, pin in pins:
             inst_pins.setdefault(owner, {})[pin] = name
     flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDFH")}
-    misses, seen = [], set()
+    misses, seen, lengths = [], set(), {}
     for chain in range(16):
-        net = inst_pins.get("PIN", {}).get(f"scan_in[{chain}]")
-        clocks, length = set(), 0
-        while net is not None and length <= len(flops):
-            pins = design["nets"][net][0]
-            if ("PIN", f"scan_out[{chain}]") in pins:
-                break
-            stage = next((owner for owner, pin in pins if pin == "SI" and owner in flops), None)
-            if stage is None:
-                # A buffer or inverter in the chain is passed through.
-                buffer = next((owner for owner, pin in pins if pin == "A" and owner in inst_pins), None)
-                net = inst_pins[buffer].get("Y") if buffer else None
-                continue
-            seen.add(stage)
-            clocks.add(clock_of(design, outputs, inst_pins, stage))
-            length += 1
-            net = inst_pins[stage].get("QN")
         wanted = "core_clk" if chain in CORE_CHAINS else "ring_clk"
-        if net is None or length == 0:
-            misses.append(f"chain {chain} broken")
+        net = inst_pins.get("PIN", {}).get(f"scan_in[{chain}]")
+        clocks, stages, problem = set(), [], None
+        while net is not None:
+            found = chain_successor(design, inst_pins, net, flops)
+            if found == [("PIN", f"scan_out[{chain}]")]:
+                break
+            if len(found) != 1 or found[0][0] == "PIN":
+                problem = f"chain {chain} forks or ends after {len(stages)} flops"
+                break
+            stage = found[0][0]
+            if stage in seen:
+                problem = f"chain {chain} reaches {stage} twice"
+                break
+            seen.add(stage)
+            stages.append(stage)
+            clocks.add(port_of(design, outputs, inst_pins, stage))
+            net = inst_pins[stage].get("QN")
+        if net is None and problem is None:
+            problem = f"chain {chain} broken after {len(stages)} flops"
+        if problem:
+            misses.append(problem)
+        elif not stages:
+            misses.append(f"chain {chain} empty")
         elif clocks != {wanted}:
             misses.append(f"chain {chain} on {', '.join(sorted(str(clock) for clock in clocks))}")
+        elif matches(stages[-1], SYNC_FIRST_STAGES):
+            misses.append(f"chain {chain} ends on {stages[-1]}")
+        else:
+            lengths.setdefault(wanted, []).append(len(stages))
     if len(seen) < len(flops):
         misses.append(f"{len(flops) - len(seen)} flops on no chain")
-    return not misses, f"{len(seen)} flops on 16 chains" if not misses else "; ".join(misses[:4])
+    gates = [name for name, (master, _) in design["components"].items() if master.startswith("ICG")]
+    shut = [name for name in sorted(flops) + gates if port_of(design, outputs, inst_pins, name, "SE") != "scan_en"]
+    if shut:
+        misses.append(f"{len(shut)} flops or clock gates without scan_en, such as {shut[0]}")
+    for clock, found in lengths.items():
+        if max(found) - min(found) > CHAIN_SPREAD:
+            misses.append(f"{clock} chains of {min(found)} to {max(found)} flops")
+    spans = ", ".join(f"{clock} {min(found)} to {max(found)}" for clock, found in sorted(lengths.items()))
+    summary = f"{len(seen)} flops on 16 chains ({spans}), {len(gates)} clock gates on scan_en"
+    return not misses, summary if not misses else "; ".join(misses[:4])
 
 
 def main():
