@@ -38,6 +38,12 @@ port                dir    width   clock      side    function
 flip-flops, and ``cap_data`` and ``ring_in_*`` are registered at the port. In
 functional mode ``scan_en`` and ``test_mode`` are held low.
 
+With ``test_mode`` high the three reset synchronizers are bypassed, so each
+domain's logic is in reset from the first edge at which its pin is low and out
+of reset from the first edge after the pin rises. A ring flit sampled on the
+first ``ring_clk`` edge after ``ring_rst_n`` rises is then accepted, where
+functional mode drops the flits of the first two edges.
+
 Capture port
 ------------
 
