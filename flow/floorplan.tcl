@@ -61,8 +61,8 @@ foreach name {core_lx core_ly core_ux core_uy} value [list [$core_box xMin] [$co
 }
 
 # MACROS
-# West column pins face east (MY), east column pins face west (R0). CAP and SPEC abut, and
-# so do the WORK pairs that serve one lane at two lanes.
+# West column pins face east (MY), east column pins face west (R0). SPEC stands just above CAP,
+# and the WORK pairs that serve one lane at two lanes abut.
 foreach inst $macros {
   regexp {^u_(\w+)_mem} [$inst getName] -> role
   set macro_inst($role) $inst
@@ -75,10 +75,13 @@ proc snap {value step} {
 
 set west_x $core_lx
 set east_x [expr {$core_lx + [snap [expr {$core_ux - $core_lx - [lindex $size(work0) 0]}] $site_width]}]
-set column_top [expr {$core_ly + [lindex $size(cap) 1] + [lindex $size(spec) 1]}]
+# SPEC's lowest pin lies 48 nm above its edge, and CAP's M4 obstruction fills CAP to its edge, so
+# abutted, the wire into that pin broke the 72 nm spacing to wide metal. Two M4 pitches part them.
+set stack_gap [expr {2 * $macro_grid}]
+set column_top [expr {$core_ly + [lindex $size(cap) 1] + $stack_gap + [lindex $size(spec) 1]}]
 set acc_height [lindex $size(acc) 1]
 set place(cap) [list $west_x $core_ly MY]
-set place(spec) [list $west_x [expr {$core_ly + [lindex $size(cap) 1]}] MY]
+set place(spec) [list $west_x [expr {$core_ly + [lindex $size(cap) 1] + $stack_gap}] MY]
 if {$column_top + $acc_height <= $core_uy} {
   set place(acc) [list $west_x [expr {$core_uy - $acc_height}] MY]
 } else {

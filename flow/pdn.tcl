@@ -18,13 +18,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # MACROS
-# M5 straps cross the macros' M4 supply rails, and the core's M6 and M7 pass above.
+# M5 straps cross the macros' M4 supply rails, and the core's M6 and M7 pass above. The core grid's
+# M6 to M7 vias serve over the macros too: a second set from this grid overlapped them and broke V6
+# cut spacing.
 define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
