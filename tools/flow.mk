@@ -84,3 +84,94 @@ equiv_place_words = LANES=$(LANES) $(LIBERTY) $(equiv_tool)
 
 $(BUILD)/equiv/place.pass: $(BUILD)/stamps/equiv_place
 	env $(EQUIV_ENV) tools/equiv.sh place $(BUILD)/equiv/4_place.v
+
+# CLOCK TREE, ROUTING AND ECO
+late_inputs = $(SDC) $(FLOW)/setup.tcl $(FLOW)/helpers.tcl $(FLOW_SHARED)
+
+cts_inputs = $(BUILD)/4_place.odb $(late_inputs) $(FLOW)/cts.tcl scripts/clock_report.tcl
+cts_words = $(layout_tool)
+
+$(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
+	@mkdir -p $(BUILD)/logs
+	$(ROUTER) $(FLOW)/cts.tcl > $(BUILD)/logs/5_cts.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/5_cts.log; exit 1; }
+
+route_inputs = $(BUILD)/5_cts.odb $(late_inputs) $(FLOW)/route.tcl scripts/clock_report.tcl
+route_words = $(layout_tool)
+
+$(BUILD)/6_route.odb: $(BUILD)/stamps/route
+	$(ROUTER) $(FLOW)/route.tcl > $(BUILD)/logs/6_route.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_route.log; exit 1; }
+
+# The round reads parasitics that a session of their own extracted from the routed database.
+eco_inputs = $(BUILD)/6_route.odb $(late_inputs) $(FLOW)/extract.tcl $(FLOW)/eco.tcl
+eco_words = $(layout_tool)
+
+$(BUILD)/6_eco.odb: $(BUILD)/stamps/eco
+	env LAYOUT_STEP=6_route $(ROUTER) $(FLOW)/extract.tcl > $(BUILD)/logs/6_route_extract.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_route_extract.log; exit 1; }
+	$(ROUTER) $(FLOW)/eco.tcl > $(BUILD)/logs/6_eco.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_eco.log; exit 1; }
+
+# FINAL LAYOUT
+# The platform has no layout of the memories, so they stay empty cells in the GDS.
+KLAYOUT_TECH = $(KIT)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEF = $(LEF) $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+EMPTY_CELLS = (fakeram|fakeregfile).*
+PYTHON_EXE ?= python3
+
+final_inputs = $(BUILD)/6_eco.odb $(late_inputs) $(FLOW)/final.tcl scripts/clock_report.tcl \
+               scripts/def_to_gds.py scripts/layout_image.tcl
+final_words = $(layout_tool) $(CELL_GDS) $(KLAYOUT_TECH)
+
+$(BUILD)/6_final.gds $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/stamps/final
+	$(ROUTER) $(FLOW)/final.tcl > $(BUILD)/logs/6_final.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_final.log; exit 1; }
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(BUILD)/6_final.def --top ppe --tech $(KLAYOUT_TECH) \
+	  --lef $(GDS_LEF) --gds $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' --out $(BUILD)/6_final.gds \
+	  > $(BUILD)/logs/6_final_gds.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_final_gds.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) LAYOUT_DEF=$(BUILD)/6_final.def \
+	  LAYOUT_IMAGE=$(BUILD)/reports/6_final.png openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(BUILD)/logs/6_final_image.log 2>&1 || { tail -n 30 $(BUILD)/logs/6_final_image.log; exit 1; }
+
+# VIEWS
+# Each corner's timing model is written in a session of its own, from the SDC without its driving cells.
+VIEW_CORNERS = SS TT FF
+
+views_inputs = $(BUILD)/6_final.odb $(late_inputs) $(FLOW)/views.tcl $(FLOW)/view_timing.tcl
+views_words = $(layout_tool)
+
+$(BUILD)/views/ppe.lef: $(BUILD)/stamps/views
+	@mkdir -p $(@D)
+	$(ROUTER) $(FLOW)/views.tcl > $(BUILD)/logs/7_views.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/7_views.log; exit 1; }
+	grep -v '^set_driving_cell' $(SDC) > $(BUILD)/views/model.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  env VIEW_CORNER=$$corner $(ROUTER) $(FLOW)/view_timing.tcl > $(BUILD)/logs/7_views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+
+# CHECKS
+# Our own checks beyond sign-off. Each prints PASS or FAIL lines with its figures.
+SHARES_NETLIST ?= $(BUILD)/4_place.def
+POWER_DEF ?= $(BUILD)/4_place.def
+POWER_SPEF ?=
+POWER_BENCH ?= tb/ppe_tb.sv
+
+xsim-rtl:
+	env BUILD=$(BUILD) tools/xsim.sh rtl
+
+xsim-plants:
+	env BUILD=$(BUILD) tools/xsim.sh plants
+
+xsim-netlist: $(BUILD)/1_synth.v
+	env BUILD=$(BUILD) tools/xsim.sh netlist $(BUILD)/1_synth.v
+
+shares: $(SHARES_NETLIST)
+	python3 scripts/cell_shares.py $(SHARES_NETLIST)
+
+power: $(POWER_DEF)
+	env BUILD=$(BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py --def $(POWER_DEF) \
+	  --bench $(POWER_BENCH) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
