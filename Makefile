@@ -5,19 +5,31 @@ FLOW ?= flow
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL ?= $(DESIGN_FILES)
 
-# Files in the flow folder other than the stage scripts count for every layout stage.
-FLOW_SHARED := $(filter-out $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(FLOW)/place.tcl $(FLOW)/setup.tcl, \
-                $(shell find $(FLOW) -type f 2>/dev/null | sort))
+# Files in the flow folder other than the stage scripts count for every layout stage. The scripts from
+# the clock tree on count only for their own stages.
+LATE_STAGES := $(addprefix $(FLOW)/,cts.tcl route.tcl eco.tcl final.tcl views.tcl view_timing.tcl extract.tcl \
+                 helpers.tcl)
+FLOW_SHARED := $(filter-out $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(FLOW)/place.tcl $(FLOW)/setup.tcl \
+                $(LATE_STAGES), $(shell find $(FLOW) -type f 2>/dev/null | sort))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan place equiv ci-flow clean FORCE
+.PHONY: synth floorplan scan place cts route eco final views layout equiv ci-flow clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
+final: $(BUILD)/6_final.gds
+views: $(BUILD)/views/ppe.lef
+layout: final views
 equiv: $(BUILD)/equiv/synth.pass $(BUILD)/equiv/place.pass
 ci-flow: place equiv
+
+.PHONY: xsim xsim-rtl xsim-plants xsim-netlist shares power
+xsim: xsim-rtl xsim-plants xsim-netlist
 
 clean:
 	rm -rf $(BUILD)

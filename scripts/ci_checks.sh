@@ -26,9 +26,10 @@ signoff_verdict() {
 }
 
 step "model and script tests" python3 -m pytest tests -q
-step "sign-off lock, design, bench" signoff_verdict --only lock,design,bench
+step "sign-off lock, design, bench, coverage, mutants" signoff_verdict --only lock,design,bench,coverage,mutants
 step "flow to placement with equivalence" make ci-flow BUILD="$build"
-step "floorplan and scan targets" python3 scripts/check_floorplan.py "$build"
+step "floorplan and scan targets" python3 scripts/check_floorplan.py --chains "$build"
+step "scan shift through every chain" python3 scripts/scan_shift_sim.py "$build"
 step "early sign-off on the placed design" signoff_verdict --early "$build/4_place.def"
 
 for name in "${failures[@]}"; do

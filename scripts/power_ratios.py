@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist as nl  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+LIBRARY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
+IDLE_MAX = 0.15
+QUARTER_MAX = 0.38
+
+# Each run records one window of the bench's test. The idle window lies inside the bench's own
+# idle period, which is checked against the figures that the bench prints.
+RUNS = {
+    "workload": ["+test=workload", "+run=1"],
+    "idle": ["+test=idle", "+from_ns=2000", "+to_ns=21000"],
+    "quarter": ["+test=quarter", "+run=2"],
+}
+BUILD_OPTIONS = ["--cc", "--exe", "--build", "--timing", "--x-assign", "0", "--x-initial", "0",
+                 "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
+                 "--top-module", "ppe_power_tb", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+
+
+def run(command, log, **options):
+    with open(log, "w") as output:
+        return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT, **options).returncode
+
+
+def digest(paths, words=""):
+    sha = hashlib.sha256(words.encode())
+    for path in paths:
+        sha.update(Path(path).read_bytes())
+    return sha.hexdigest()
+
+
+def cell_libraries(corner):
+    files = []
+    for vt in ("LVT", "SLVT"):
+        files += [LIBRARY / f"asap7sc7p5t_SIMPLE_{vt}_{corner}_nldm_211120.lib.gz",
+                  LIBRARY / f"asap7sc7p5t_INVBUF_{vt}_{corner}_nldm_220122.lib.gz",
+                  LIBRARY / f"asap7sc7p5t_AO_{vt}_{corner}_nldm_211120.lib.gz",
+                  LIBRARY / f"asap7sc7p5t_OA_{vt}_{corner}_nldm_211120.lib.gz",
+                  LIBRARY / f"asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib"]
+    return [str(path) for path in files]
+
+
+# PASS-THROUGH
+# The pass-through is every cell under its instance name and every cell whose loads all belong to
+# it, such as the port buffers and the output inverters that same polarity adds.
+def passthru_cells(netlist, prefix):
+    directions = nl.read_pin_directions()
+    _, loads = nl.drivers_and_loads(netlist, directions)
+    members = {name for name in netlist.instances if name.startswith(prefix)}
+    outputs = {}
+    for name, (master, pins) in netlist.instances.items():
+        outputs[name] = [net for pin, net in pins.items() if directions.get(master, {}).get(pin) == "output"]
+    changed = True
+    while changed:
+        changed = False
+        for name, nets in outputs.items():
+            if name in members or not nets:
+                continue
+            sinks = []
+            for net in nets:
+                sinks += [load for load, _ in loads.get(net, [])]
+                sinks += [f"port {port}" for port in netlist.port_nets.get(net, [])]
+            if sinks and all(sink in members or sink.startswith("port pt_out") for sink in sinks):
+                members.add(name)
+                changed = True
+    return members
+
+
+# ACTIVITY
+# The simulation counts toggles and high time for every bit of every net. Each count goes to all pins
+# on its net, in a SAIF file of the netlist's hierarchy.
+def saif_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def write_saif(activity, netlist, path):
+    lines = Path(activity).read_text().splitlines()
+    start, stop = map(int, lines[0].split()[1:])
+    duration = stop - start
+    counts = {}
+    for line in lines[1:]:
+        name, bit, toggles, high = line.split()
+        counts[name if bit == "-1" else f"{name}[{bit}]"] = (int(toggles), int(high))
+
+    pins = {}
+    for instance, (_, connections) in netlist.instances.items():
+        for pin, net in connections.items():
+            if net in counts:
+                pins.setdefault(instance, []).append((pin, counts[net]))
+
+    def entry(name, toggles, high):
+        return f"({saif_name(name)} (T0 {duration - high}) (T1 {high}) (TX 0) (TC {toggles}))"
+
+    output = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DIVIDER / )", "(TIMESCALE 1ps)",
+              f"(DURATION {duration})", "(INSTANCE dut", " (NET"]
+    output += ["  " + entry(port, *counts[port]) for port in netlist.ports if port in counts]
+    output.append(" )")
+    for instance, entries in pins.items():
+        output.append(f" (INSTANCE {instance} (NET")
+        output += ["  " + entry(pin, *count) for pin, count in entries]
+        output.append(" ))")
+    output += [")", ")", ""]
+    Path(path).write_text("\n".join(output))
+    return start, stop
+
+
+def main():
+    build = os.environ.get("BUILD", "build/ppe")
+    parser = argparse.ArgumentParser(description="Standard-cell power without the pass-through in three bench runs.")
+    parser.add_argument("--def", dest="layout", default=f"{build}/4_place.def", help="placed or routed DEF")
+    parser.add_argument("--spef", default="", help="extracted parasitics; wires are estimated without")
+    parser.add_argument("--sdc", default=os.environ.get("SDC", "constraints/func.sdc"))
+    parser.add_argument("--bench", default="tb/ppe_tb.sv")
+    parser.add_argument("--work", default=f"{build}/power")
+    parser.add_argument("--jobs", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--idle-max", type=float, default=IDLE_MAX)
+    parser.add_argument("--quarter-max", type=float, default=QUARTER_MAX)
+    parser.add_argument("--passthru", default="u_passthru.")
+    parser.add_argument("--plant", help="sed script applied to the simulated copy of the netlist")
+    options = parser.parse_args()
+
+    if options.plant and options.work == f"{build}/power":
+        options.work += "-" + Path(options.plant).stem
+    work = Path(options.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    layout = Path(options.layout).resolve()
+    begin = time.time()
+    if not layout.exists():
+        print(f"FAIL power: {layout} not found")
+        return 1
+
+    # NETLIST AND CELL MODELS
+    netlist_file = work / "netlist.v"
+    stamp = work / "netlist.sha"
+    key = digest([layout, ROOT / "scripts/placed_verilog.tcl"])
+    if not netlist_file.exists() or not stamp.exists() or stamp.read_text() != key:
+        environment = {**os.environ, "POWER_DEF": str(layout), "POWER_NETLIST": str(netlist_file)}
+        if run(["openroad", "-exit", "-no_splash", "scripts/placed_verilog.tcl"], work / "netlist.log",
+               env=environment) != 0:
+            print(f"FAIL power: netlist not written, see {work}/netlist.log")
+            return 1
+        stamp.write_text(key)
+    simulated_netlist = netlist_file
+    if options.plant:
+        simulated_netlist = work / "netlist.planted.v"
+        with open(simulated_netlist, "w") as output:
+            subprocess.run(["sed", "-f", options.plant, str(netlist_file)], stdout=output, check=True, cwd=ROOT)
+        print(f"power: {options.plant} planted in the simulated netlist")
+    cells = work / "cells.v"
+    if run([sys.executable, "scripts/liberty_cells.py", *cell_libraries("TT"), "--only", str(netlist_file),
+            "-o", str(cells)], work / "cells.log") != 0:
+        print(f"FAIL power: cell models, see {work}/cells.log")
+        return 1
+
+    # SIMULATION BUILD
+    # The build takes minutes, so the binary is kept until one of its sources changes.
+    sources = [ROOT / "tests/power/ppe_power.vlt", cells, *sorted(ROOT.glob("tb/macros/*.v")), simulated_netlist,
+               ROOT / options.bench, ROOT / "tests/power/ppe_power_tb.sv", ROOT / "tests/power/ppe_power_main.cpp"]
+    binary = work / "obj" / "sim"
+    stamp = work / "obj.sha"
+    key = digest(sources, " ".join(BUILD_OPTIONS))
+    if not binary.exists() or not stamp.exists() or stamp.read_text() != key:
+        print(f"power: building the netlist simulation in {work}/obj", flush=True)
+        started = time.time()
+        command = ["verilator", *BUILD_OPTIONS, "-j", str(options.jobs), "-Mdir", str(work / "obj"), "-o", "sim",
+                   *map(str, sources)]
+        if run(command, work / "build.log") != 0:
+            print(f"FAIL power: simulation build, see {work}/build.log")
+            return 1
+        stamp.write_text(key)
+        print(f"power: simulation built in {time.time() - started:.0f} s", flush=True)
+
+    # ACTIVITY
+    def simulate(name):
+        activity = work / f"{name}.activity"
+        activity.unlink(missing_ok=True)
+        run([str(binary), *RUNS[name], f"+activity={activity}"], work / f"{name}.sim.log")
+        return (work / f"{name}.sim.log").read_text()
+
+    with ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
+        logs = dict(zip(RUNS, pool.map(simulate, RUNS)))
+    simulated = time.time()
+    netlist = nl.read_def(layout)
+    failed = False
+    windows = {}
+    for name, log in logs.items():
+        if "BENCH PASS" not in log:
+            print(f"FAIL power {name}: the bench did not pass, see {work}/{name}.sim.log")
+            failed = True
+        if not (work / f"{name}.activity").exists():
+            print(f"FAIL power {name}: no activity recorded, see {work}/{name}.sim.log")
+            return 1
+        start, stop = write_saif(work / f"{name}.activity", netlist, work / f"{name}.saif")
+        windows[name] = (start, stop)
+        bounds = [re.search(rf"^FIGURE idle_{end}_ns (\d+)", log, re.M) for end in ("start", "end")]
+        if name == "idle" and (not all(bounds) or start < int(bounds[0].group(1)) * 1000
+                               or stop > int(bounds[1].group(1)) * 1000):
+            print(f"FAIL power {name}: window {start / 1e6:.1f} to {stop / 1e6:.1f} us is not inside the idle period")
+            failed = True
+
+    # POWER
+    def analyse(name):
+        environment = {**os.environ, "POWER_DEF": str(layout), "POWER_SPEF": options.spef, "SDC": options.sdc,
+                       "POWER_SAIF": str(work / f"{name}.saif"), "POWER_SCOPE": "dut",
+                       "POWER_CELLS": str(work / f"{name}.cells")}
+        return run(["openroad", "-exit", "-no_splash", "-threads", str(max(1, options.jobs // len(RUNS))),
+                    "scripts/power.tcl"], work / f"{name}.power.log", env=environment)
+
+    with ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
+        statuses = dict(zip(RUNS, pool.map(analyse, RUNS)))
+    for name, status in statuses.items():
+        if status != 0:
+            print(f"FAIL power {name}: analysis, see {work}/{name}.power.log")
+            return 1
+
+    passthru = passthru_cells(netlist, options.passthru)
+    named = sum(name.startswith(options.passthru) for name in passthru)
+    totals = {}
+    for name in RUNS:
+        engine = through = macros = 0.0
+        for line in (work / f"{name}.cells").read_text().splitlines():
+            words = line.split()
+            cell, total = nl.unescape(words[0]), float(words[-1])
+            master = netlist.instances.get(cell, ("",))[0]
+            if nl.PHYSICAL.match(master):
+                continue
+            if "_ASAP7_75t_" not in master:
+                macros += total
+            elif cell in passthru:
+                through += total
+            else:
+                engine += total
+        totals[name] = engine
+        start, stop = windows[name]
+        annotation = re.search(r"^saif\s+(\d+)", (work / f"{name}.power.log").read_text(), re.M)
+        print(f"power {name}: {1e3 * engine:.3f} mW, window {start / 1e6:.1f} to {stop / 1e6:.1f} us "
+              f"(pass-through {1e3 * through:.3f} mW, macros {1e3 * macros:.3f} mW, "
+              f"{annotation.group(1) if annotation else 'no'} pins annotated)")
+    print(f"  pass-through: {len(passthru)} cells, {named} under {options.passthru}* and "
+          f"{len(passthru) - named} that serve it alone")
+
+    # RATIOS
+    for name, limit in (("idle", options.idle_max), ("quarter", options.quarter_max)):
+        ratio = totals[name] / totals["workload"]
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} power {name}/workload: {100 * ratio:.1f}%, at most {100 * limit:.0f}% allowed")
+    print(f"power: standard cells at the typical corner, {'extracted' if options.spef else 'estimated'} wires, "
+          f"simulation {simulated - begin:.0f} s, total {time.time() - begin:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,2 @@
+`verilator_config
+public_flat_rd -module "ppe" -var "*"
