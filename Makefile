@@ -54,3 +54,17 @@ $(BUILD)/stamps/%: $$(call built_inputs,$$*) FORCE
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) scripts/ci_checks.sh
+
+# SIGN-OFF
+# Rebuilds the layout from the sources, runs the sign-off command and then the
+# project's own checks on the routed design.
+.PHONY: signoff own-checks
+signoff: layout
+	signoff run signoff/ppe.toml
+	$(MAKE) own-checks
+
+own-checks: layout
+	python3 scripts/check_floorplan.py --chains $(BUILD)
+	python3 scripts/scan_shift_sim.py --def $(BUILD)/6_final.def $(BUILD)
+	$(MAKE) xsim shares SHARES_NETLIST=$(BUILD)/6_final.def
+	$(MAKE) power POWER_DEF=$(BUILD)/6_final.def POWER_SPEF=$(BUILD)/6_route.spef

@@ -4,8 +4,8 @@
 import argparse
 import re
 
-# The chip's M8 straps of each net, assumed 40 um apart, the VSS rows halfway between the VDD rows.
-ROWS = {"VDD": (20.0, 40.0), "VSS": (40.0, 40.0)}
+# The chip's M8 straps of each net, assumed 40 um apart, with the VSS rows halfway between the VDD rows.
+ROWS = {"VDD": (10.0, 40.0), "VSS": (30.0, 40.0)}
 
 
 def m7_straps(path):

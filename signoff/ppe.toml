@@ -44,42 +44,46 @@ to_ns = "load_end_ns"
 # Written by scripts/feed_points.py from the final layout: the crossings of the
 # chip's M8 straps, assumed 40 um apart for each net, with our M7 supply straps.
 sources.VDD = [
-  ["M7", 4.624, 20.000], ["M7", 4.624, 60.000], ["M7", 4.624, 100.000], ["M7", 4.624, 140.000],
-  ["M7", 4.624, 180.000], ["M7", 13.264, 20.000], ["M7", 13.264, 60.000], ["M7", 13.264, 100.000],
-  ["M7", 13.264, 140.000], ["M7", 13.264, 180.000], ["M7", 21.904, 20.000], ["M7", 21.904, 60.000],
-  ["M7", 21.904, 100.000], ["M7", 21.904, 140.000], ["M7", 21.904, 180.000], ["M7", 30.544, 20.000],
-  ["M7", 30.544, 60.000], ["M7", 30.544, 100.000], ["M7", 30.544, 140.000], ["M7", 30.544, 180.000],
-  ["M7", 39.184, 20.000], ["M7", 39.184, 60.000], ["M7", 39.184, 100.000], ["M7", 39.184, 140.000],
-  ["M7", 39.184, 180.000], ["M7", 47.824, 20.000], ["M7", 47.824, 60.000], ["M7", 47.824, 100.000],
-  ["M7", 47.824, 140.000], ["M7", 47.824, 180.000], ["M7", 56.464, 20.000], ["M7", 56.464, 60.000],
-  ["M7", 56.464, 100.000], ["M7", 56.464, 140.000], ["M7", 56.464, 180.000], ["M7", 65.104, 20.000],
-  ["M7", 65.104, 60.000], ["M7", 65.104, 100.000], ["M7", 65.104, 140.000], ["M7", 65.104, 180.000],
-  ["M7", 73.744, 20.000], ["M7", 73.744, 60.000], ["M7", 73.744, 100.000], ["M7", 73.744, 140.000],
-  ["M7", 73.744, 180.000], ["M7", 82.384, 20.000], ["M7", 82.384, 60.000], ["M7", 82.384, 100.000],
-  ["M7", 82.384, 140.000], ["M7", 82.384, 180.000], ["M7", 91.024, 20.000], ["M7", 91.024, 60.000],
-  ["M7", 91.024, 100.000], ["M7", 91.024, 140.000], ["M7", 91.024, 180.000], ["M7", 99.664, 20.000],
-  ["M7", 99.664, 60.000], ["M7", 99.664, 100.000], ["M7", 99.664, 140.000], ["M7", 99.664, 180.000],
-  ["M7", 108.304, 20.000], ["M7", 108.304, 60.000], ["M7", 108.304, 100.000], ["M7", 108.304, 140.000],
-  ["M7", 108.304, 180.000], ["M7", 116.944, 20.000], ["M7", 116.944, 60.000], ["M7", 116.944, 100.000],
-  ["M7", 116.944, 140.000], ["M7", 116.944, 180.000], ["M7", 125.584, 20.000], ["M7", 125.584, 60.000],
-  ["M7", 125.584, 100.000], ["M7", 125.584, 140.000], ["M7", 125.584, 180.000],
+  ["M7", 4.624, 10.000], ["M7", 4.624, 50.000], ["M7", 4.624, 90.000], ["M7", 4.624, 130.000],
+  ["M7", 4.624, 170.000], ["M7", 13.264, 10.000], ["M7", 13.264, 50.000], ["M7", 13.264, 90.000],
+  ["M7", 13.264, 130.000], ["M7", 13.264, 170.000], ["M7", 21.904, 10.000], ["M7", 21.904, 50.000],
+  ["M7", 21.904, 90.000], ["M7", 21.904, 130.000], ["M7", 21.904, 170.000], ["M7", 30.544, 10.000],
+  ["M7", 30.544, 50.000], ["M7", 30.544, 90.000], ["M7", 30.544, 130.000], ["M7", 30.544, 170.000],
+  ["M7", 39.184, 10.000], ["M7", 39.184, 50.000], ["M7", 39.184, 90.000], ["M7", 39.184, 130.000],
+  ["M7", 39.184, 170.000], ["M7", 47.824, 10.000], ["M7", 47.824, 50.000], ["M7", 47.824, 90.000],
+  ["M7", 47.824, 130.000], ["M7", 47.824, 170.000], ["M7", 56.464, 10.000], ["M7", 56.464, 50.000],
+  ["M7", 56.464, 90.000], ["M7", 56.464, 130.000], ["M7", 56.464, 170.000], ["M7", 65.104, 10.000],
+  ["M7", 65.104, 50.000], ["M7", 65.104, 90.000], ["M7", 65.104, 130.000], ["M7", 65.104, 170.000],
+  ["M7", 73.744, 10.000], ["M7", 73.744, 50.000], ["M7", 73.744, 90.000], ["M7", 73.744, 130.000],
+  ["M7", 73.744, 170.000], ["M7", 82.384, 10.000], ["M7", 82.384, 50.000], ["M7", 82.384, 90.000],
+  ["M7", 82.384, 130.000], ["M7", 82.384, 170.000], ["M7", 91.024, 10.000], ["M7", 91.024, 50.000],
+  ["M7", 91.024, 90.000], ["M7", 91.024, 130.000], ["M7", 91.024, 170.000], ["M7", 99.664, 10.000],
+  ["M7", 99.664, 50.000], ["M7", 99.664, 90.000], ["M7", 99.664, 130.000], ["M7", 99.664, 170.000],
+  ["M7", 108.304, 10.000], ["M7", 108.304, 50.000], ["M7", 108.304, 90.000], ["M7", 108.304, 130.000],
+  ["M7", 108.304, 170.000], ["M7", 116.944, 10.000], ["M7", 116.944, 50.000], ["M7", 116.944, 90.000],
+  ["M7", 116.944, 130.000], ["M7", 116.944, 170.000], ["M7", 125.584, 10.000], ["M7", 125.584, 50.000],
+  ["M7", 125.584, 90.000], ["M7", 125.584, 130.000], ["M7", 125.584, 170.000],
 ]
 sources.VSS = [
-  ["M7", 3.536, 40.000], ["M7", 3.536, 80.000], ["M7", 3.536, 120.000], ["M7", 3.536, 160.000],
-  ["M7", 12.176, 40.000], ["M7", 12.176, 80.000], ["M7", 12.176, 120.000], ["M7", 12.176, 160.000],
-  ["M7", 20.816, 40.000], ["M7", 20.816, 80.000], ["M7", 20.816, 120.000], ["M7", 20.816, 160.000],
-  ["M7", 29.456, 40.000], ["M7", 29.456, 80.000], ["M7", 29.456, 120.000], ["M7", 29.456, 160.000],
-  ["M7", 38.096, 40.000], ["M7", 38.096, 80.000], ["M7", 38.096, 120.000], ["M7", 38.096, 160.000],
-  ["M7", 46.736, 40.000], ["M7", 46.736, 80.000], ["M7", 46.736, 120.000], ["M7", 46.736, 160.000],
-  ["M7", 55.376, 40.000], ["M7", 55.376, 80.000], ["M7", 55.376, 120.000], ["M7", 55.376, 160.000],
-  ["M7", 64.016, 40.000], ["M7", 64.016, 80.000], ["M7", 64.016, 120.000], ["M7", 64.016, 160.000],
-  ["M7", 72.656, 40.000], ["M7", 72.656, 80.000], ["M7", 72.656, 120.000], ["M7", 72.656, 160.000],
-  ["M7", 81.296, 40.000], ["M7", 81.296, 80.000], ["M7", 81.296, 120.000], ["M7", 81.296, 160.000],
-  ["M7", 89.936, 40.000], ["M7", 89.936, 80.000], ["M7", 89.936, 120.000], ["M7", 89.936, 160.000],
-  ["M7", 98.576, 40.000], ["M7", 98.576, 80.000], ["M7", 98.576, 120.000], ["M7", 98.576, 160.000],
-  ["M7", 107.216, 40.000], ["M7", 107.216, 80.000], ["M7", 107.216, 120.000], ["M7", 107.216, 160.000],
-  ["M7", 115.856, 40.000], ["M7", 115.856, 80.000], ["M7", 115.856, 120.000], ["M7", 115.856, 160.000],
-  ["M7", 124.496, 40.000], ["M7", 124.496, 80.000], ["M7", 124.496, 120.000], ["M7", 124.496, 160.000],
+  ["M7", 3.536, 30.000], ["M7", 3.536, 70.000], ["M7", 3.536, 110.000], ["M7", 3.536, 150.000],
+  ["M7", 3.536, 190.000], ["M7", 12.176, 30.000], ["M7", 12.176, 70.000], ["M7", 12.176, 110.000],
+  ["M7", 12.176, 150.000], ["M7", 12.176, 190.000], ["M7", 20.816, 30.000], ["M7", 20.816, 70.000],
+  ["M7", 20.816, 110.000], ["M7", 20.816, 150.000], ["M7", 20.816, 190.000], ["M7", 29.456, 30.000],
+  ["M7", 29.456, 70.000], ["M7", 29.456, 110.000], ["M7", 29.456, 150.000], ["M7", 29.456, 190.000],
+  ["M7", 38.096, 30.000], ["M7", 38.096, 70.000], ["M7", 38.096, 110.000], ["M7", 38.096, 150.000],
+  ["M7", 38.096, 190.000], ["M7", 46.736, 30.000], ["M7", 46.736, 70.000], ["M7", 46.736, 110.000],
+  ["M7", 46.736, 150.000], ["M7", 46.736, 190.000], ["M7", 55.376, 30.000], ["M7", 55.376, 70.000],
+  ["M7", 55.376, 110.000], ["M7", 55.376, 150.000], ["M7", 55.376, 190.000], ["M7", 64.016, 30.000],
+  ["M7", 64.016, 70.000], ["M7", 64.016, 110.000], ["M7", 64.016, 150.000], ["M7", 64.016, 190.000],
+  ["M7", 72.656, 30.000], ["M7", 72.656, 70.000], ["M7", 72.656, 110.000], ["M7", 72.656, 150.000],
+  ["M7", 72.656, 190.000], ["M7", 81.296, 30.000], ["M7", 81.296, 70.000], ["M7", 81.296, 110.000],
+  ["M7", 81.296, 150.000], ["M7", 81.296, 190.000], ["M7", 89.936, 30.000], ["M7", 89.936, 70.000],
+  ["M7", 89.936, 110.000], ["M7", 89.936, 150.000], ["M7", 89.936, 190.000], ["M7", 98.576, 30.000],
+  ["M7", 98.576, 70.000], ["M7", 98.576, 110.000], ["M7", 98.576, 150.000], ["M7", 98.576, 190.000],
+  ["M7", 107.216, 30.000], ["M7", 107.216, 70.000], ["M7", 107.216, 110.000], ["M7", 107.216, 150.000],
+  ["M7", 107.216, 190.000], ["M7", 115.856, 30.000], ["M7", 115.856, 70.000], ["M7", 115.856, 110.000],
+  ["M7", 115.856, 150.000], ["M7", 115.856, 190.000], ["M7", 124.496, 30.000], ["M7", 124.496, 70.000],
+  ["M7", 124.496, 110.000], ["M7", 124.496, 150.000], ["M7", 124.496, 190.000],
 ]
 
 [[timing.port]]
