@@ -54,6 +54,7 @@ fix.
      - Every clock gate enable is ORed with its domain's synchronized reset;
        resets are held for at least 8 cycles; the fill count restarts at 0.
      - ``core_reset`` (reset mid-capture), the four-state reset simulation
+       (``make xsim``)
    * - R6
      - A stalled host could only be cleared by ``core_rst_n``, which also
        cleared the neighbor's bus and lost its beats.
@@ -92,13 +93,13 @@ fix.
      - moderate
      - The running sum is a parallel-prefix adder, checked at the first
        synthesis.
-     - first synthesis run record, placed timing of the running-sum loop
+     - run r01 (prefix structure of the sum), sign-off slack in run r02
    * - R11
      - Hold on about 860 fakeram inputs needs about 4,300 buffers, missing
        from the cell and area estimates.
      - moderate
      - Hold buffers are counted in the estimates and the outline.
-     - first synthesis and placement records
+     - run r02 (4,358 hold buffers after routing, hold met at FF)
    * - S1
      - A core reset of the minimum 8 ns can fall between two ring edges, so
        the ring keeps its lock and refuses every START; a slightly longer one

@@ -27,12 +27,20 @@ the first stage along the whole west edge.
 Supplies
 --------
 
-The block uses M1 to M7. VDD and VSS are M7 straps that are the block's supply
-pins. M8 and M9 belong to the chip, and the chip's M8 straps are expected to
-cross our M7 straps, with vias at each crossing. Our drop analysis feeds the
-grid at those crossings only. The static drop limit of 3% per rail is the whole
-drop from the chip's bumps to the cells, so the chip's share and the block's
-share must add up to no more than 3%.
+The block uses M1 to M7. VDD and VSS are vertical M7 straps of 0.544 um at an
+8.64 um pitch, alternating between the nets, and they are the block's supply
+pins. M8 and M9 belong to the chip. We assume horizontal chip M8 straps of
+each net every 40 um, with VDD at 10 um and VSS at 30 um above the block's
+south edge plus multiples of 40 um, and vias at every crossing with our M7
+straps of the same net. Our drop analysis feeds the grid at those crossings
+only (``scripts/feed_points.py`` writes them into the sign-off
+configuration).
+
+The static drop limit of 3% per rail covers the whole path from the chip's
+bumps to the cells, so the chip's share and the block's share must add up to
+no more than 3%. The block's own share at its workload is 2.65% (18.5 mV, run
+r02), which leaves 0.35% to the chip's grid. A sparser chip M8 grid than the
+one assumed raises the block's share.
 
 Pass-through bus
 ----------------

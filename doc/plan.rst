@@ -388,3 +388,58 @@ are typical only, so they are timed with a 10% derate and every figure that
 rests on them is an estimate. The kit's simulation models of
 fakeregfile_128x64 and fakeram7_128x64 do not match their LEF pins, so we
 use our own models for all four macro types.
+
+Floorplan
+---------
+
+The block is one flat level. The outline is a rectangle 1.5 times as tall as
+wide, sized at the first full pass for 52% utilization (standard cells, taps
+and macros over the core) and fixed with the RTL. The synthesized netlist at
+``LANES`` = 2 holds 8,562 um2 of cells after the scan swap and the seven
+macros 3,591 um2, which with the taps gives a core of 125.334 x 187.920 um and
+a die of 128.142 x 192.240 um (24,634 um2). The core height is a multiple of
+2.16 um so that macros flush with the edges keep their pins on M4 tracks.
+
+=========================  ==============================================================
+item                       placement
+=========================  ==============================================================
+west column                flush with the west edge, pins facing east (MY): CAP at the
+                           south corner, SPEC two M4 pitches above it, ACC at the north
+                           corner
+east column                flush with the east edge, pins facing west (R0): WORK0, WORK2,
+                           WORK1, WORK3 from south to north, so at 2 lanes each lane sits
+                           between its two macros
+halos                      2 um at every macro pin edge
+interface bands            about 5 um beside each halo, fenced for that macro wrapper's
+                           registers and hold buffers
+pass-through pins          M6, bit by bit at the same height on the west and east edges,
+                           ``pt_in_valid`` and ``pt_rst_n`` at mid-height
+other pins                 capture, core clock and reset, and test pins south; ring pins,
+                           ring clock and reset, and ``done`` north
+power grid                 M1 and M2 rails, M5 straps at 2.16 um and M6 at 4.32 um, M5
+                           grids over each macro's M4 supply pins, and M7 straps of
+                           0.544 um at 8.64 um that are the block's supply pins
+routing                    signals on M1 to M7; M8 and M9 belong to the chip
+=========================  ==============================================================
+
+SPEC stands two M4 pitches above CAP rather than abutting it. Abutted, the
+wire into SPEC's lowest pin, 48 nm above its edge, broke the spacing to CAP's
+wide M4 obstruction.
+
+Timing budget
+-------------
+
+The core period of 1,000 ps leaves about 920 ps for logic after the 30 ps
+setup uncertainty and the 5% derate. A macro read costs about 240 ps of
+derated clock-to-output before its output register, so macro paths end at a
+register and start again. Multipliers take two pipeline stages, and the 48-bit
+running sums are one-cycle parallel-prefix adders of about 300 ps.
+
+Port budgets count from the mean clock arrival at the block's registers. The
+pass-through's 550 ps input and output delays leave 450 ps for each port
+path, of which the wire from the edge to a stage takes most, since a stage
+sits within about 35 um of its pins and a full cycle crosses the core between
+the stages. The first stage's clock gates take ``pt_in_valid`` directly, so
+that enable path is the tightest of the bus. Hold on the fakeram inputs needs
+about 50 ps at every corner, which hold buffers in the interface bands
+provide.

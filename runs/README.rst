@@ -36,3 +36,12 @@ macros, in um2.
      - not run
      - 13,231
      - ``r01_trial_placement.rst``
+   * - r02
+     - routed, full sign-off
+     - +47.5 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0
+     - 13,642 (cells 10,051)
+     - ``r02_first_full_pass.rst``
