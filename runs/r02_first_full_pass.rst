@@ -123,6 +123,14 @@ handshake started at random values (``tests/xsim/netlist_seeds.txt``), because
 that handshake is a loop through two synchronizers that no reset reaches.
 Sign-off's gate-level runs from three random starts and from all ones pass.
 
+Each own check was seen to fail on a planted fault. Holding seven datapath
+clock gates open in the simulated placed netlist
+(``tests/power/gates_open.sed``) gave 17.7% idle and 39.4% quarter duty, both
+reported as FAIL. The four-state simulation reports an unknown ``cap_ready``
+with the core reset cut and an unknown STATUS bit with the REFUSED reset
+removed (``tests/xsim/``). The share, floorplan and scan checks fail on the
+small bad layouts and netlists under ``tests/``, which CI runs.
+
 Every figure that rests on the SRAM models is an estimate, since their timing
 views are typical only and their power is the specification's per-macro
 figure.
