@@ -99,6 +99,21 @@ mutants caught, control     (passed)     16 of 20
 static drop, worst rail     4.77%        2.65%
 ==========================  ===========  ===========
 
+The whole sign-off then ran again with ``--record`` on the same layout, with
+the bench and the feed points as they now stand (35 minutes)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=79.512 period_ns=1 setup_slack_ns=0.047464 hold_slack_ns=0.005634 ...
+    SIGNOFF PASS ppe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The layout came from ``make layout`` on this revision's sources in a working
+copy, and the own checks ran on that routed design, so this is not yet the
+clean-checkout ``make signoff`` that the release asks for.
+
 Own checks
 ----------
 
