@@ -235,15 +235,16 @@ one block. Its bound is 1,400 cycles at 4 lanes and 2,450 at 2 lanes. The
 forward transform cannot overlap a step, since it needs SPEC, the WORK macros
 and the lanes, so it is budgeted on its own.
 
-===============================================  ==========  ==========
-phase, cycles                                    4 lanes     2 lanes
-===============================================  ==========  ==========
-rotate and load, with stage 1                    256         256
-stages 2 to 8                                    about 952   about 1,904
-correlator drain and ACC update                  about 20    about 20
-step period at STEP_GAP = 0                      about 1,230 about 2,180
-forward transform, once per block                about 1,600 about 2,300
-===============================================  ==========  ==========
+==============================================  ==============  ==============
+phase, cycles                                   4 lanes         2 lanes
+==============================================  ==============  ==============
+rotate and load, with stage 1                   256             256
+stages 2 to 8                                   about 952       about 1,904
+correlator drain and ACC update                 about 20        about 20
+step period at STEP_GAP = 0, planned            about 1,230     about 2,180
+step period at STEP_GAP = 0, measured (RTL)     1,246           2,081
+forward transform, once per block, measured     1,357           2,193
+==============================================  ==============  ==============
 
 The capture port fills CAP with the next block while the steps of the current
 one run. It is stalled (``cap_ready`` low) while CAP holds a block that the
