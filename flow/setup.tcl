@@ -9,7 +9,7 @@ if {[info exists ::env(THREADS)]} {
 # FLOORPLAN
 set core_utilization 0.52        ;# cells, taps and macros over the core
 set core_aspect 1.5              ;# height over width
-set core_outline {}              ;# {width height} in um once frozen, else sized from the netlist
+set core_outline {125.334 187.920} ;# {width height} in um, frozen at RTL freeze: die 128.142 x 192.240 um
 set core_margin {1.404 2.16}     ;# die to core, on the site and row grids
 set macro_halo 2.0
 set macro_band 5.0               ;# interface registers along each macro pin edge

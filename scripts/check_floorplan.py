@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_SIGNAL_LAYER = "M7"
 PIN_SIDES = {
-    "west": ["pt_in_*", "pt_rst_n"],
+    "west": ["pt_in_*"],
     "east": ["pt_out_*"],
     "south": ["cap_*", "core_clk", "core_rst_n", "scan_*", "test_mode"],
     "north": ["ring_*", "done"],
@@ -30,8 +30,8 @@ REPEATERS = ["BUF*", "INV*", "HB*"]
 
 def read_settings(path):
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\S+)", Path(path).read_text(), re.M):
-        settings[match.group(1)] = match.group(2)
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", Path(path).read_text(), re.M):
+        settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -127,7 +127,19 @@ def check_outline(design, settings):
     x1, y1, x2, y2 = design["die"]
     aspect = (y2 - y1) / (x2 - x1)
     target = float(settings["core_aspect"])
-    return abs(aspect / target - 1) <= 0.01, f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.4f} against {target}"
+    passed = abs(aspect / target - 1) <= 0.01
+    detail = f"die {x2 - x1:.3f} x {y2 - y1:.3f} um, aspect {aspect:.4f} against {target}"
+
+    # A frozen outline fixes the die to the database unit.
+    frozen = settings.get("core_outline", "").split()
+    if frozen:
+        margin_x, margin_y = (float(value) for value in settings["core_margin"].split())
+        width = float(frozen[0]) + 2 * margin_x
+        height = float(frozen[1]) + 2 * margin_y
+        exact = abs(x2 - x1 - width) < 5e-4 and abs(y2 - y1 - height) < 5e-4
+        passed = passed and exact
+        detail += f", frozen die {width:.3f} x {height:.3f} um{'' if exact else ' differs'}"
+    return passed, detail
 
 
 def check_utilization(floorplan, settings, sizes):

@@ -41,3 +41,15 @@ def test_unstitched_chains_fail_when_asked():
     result = check("good.def", "--chains")
     assert result.returncode == 1
     assert "FAIL chains:" in result.stdout
+
+
+@pytest.mark.parametrize("height, verdict", [(174.420, 0), (174.636, 1)])
+def test_frozen_outline(tmp_path, height, verdict):
+    settings = tmp_path / "settings.tcl"
+    text = (HERE / "settings.tcl").read_text()
+    settings.write_text(text + f"set core_margin {{1.404 2.16}}\nset core_outline {{{116.208 - 2.808:.3f} {height - 4.32:.3f}}}\n")
+    layout = str(HERE / "good.def")
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", layout, "--floorplan-def", layout,
+                             "--settings", str(settings)], capture_output=True, text=True)
+    assert result.returncode == verdict, result.stdout
+    assert ("FAIL outline:" in result.stdout) == bool(verdict)
