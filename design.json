@@ -35,8 +35,7 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "pt_rst_n", "active": "low", "sync": false}
+    {"port": "ring_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "ppe_tb",

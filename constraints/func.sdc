@@ -84,8 +84,8 @@ set_output_delay {*}$ring_edge -max 4000 $ring_scan_outputs
 # RESETS
 # Each reset pin is timed from the clock of its synchronizer, and the bound
 # below takes the place of the cycle.
-set reset_pins [get_ports {core_rst_n ring_rst_n pt_rst_n}]
-set_input_delay {*}$core_edge 0 [get_ports {core_rst_n pt_rst_n}]
+set reset_pins [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 
 # The reset pins are asynchronous and feed only the first synchronizer stage,

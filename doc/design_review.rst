@@ -59,8 +59,8 @@ fix.
      - A stalled host could only be cleared by ``core_rst_n``, which also
        cleared the neighbor's bus and lost its beats.
      - serious
-     - The pass-through has its own reset ``pt_rst_n``; ABORT is accepted
-       during a run.
+     - The pass-through is not reset by the block (see S4), and ABORT is
+       accepted during a run.
      - ``core_reset`` and ``abort`` (bus scoreboard, no beat lost), ``abort``
        (stalled capture)
    * - R7
@@ -106,7 +106,9 @@ fix.
        leaves a pending START that restarts a run.
      - serious
      - The core stays in reset until the ring acknowledges the reset through
-       a synchronizer; a ring in reset counts as acknowledged.
+       a synchronizer. A ring in reset holds the acknowledge low, and its
+       synchronized reset releases the core instead, so the handshake loop
+       has a defined state after reset.
      - ``core_reset`` (minimum-length reset during a run)
    * - S2
      - A ring reset at the end of a run cleared the pending run-end request,

@@ -14,7 +14,6 @@ port                dir    width   clock      side    function
 ``core_rst_n``      in     1       async      south   engine reset, active low
 ``ring_clk``        in     1                  north   register ring clock, 100 MHz
 ``ring_rst_n``      in     1       async      north   ring node reset, active low
-``pt_rst_n``        in     1       async      west    pass-through reset (the neighbor's), active low
 ``cap_valid``       in     1       core_clk   south   capture word valid
 ``cap_data``        in     64      core_clk   south   capture word
 ``cap_ready``       out    1       core_clk   south   capture port can take a word
@@ -67,11 +66,11 @@ Pass-through
 A word presented with ``pt_in_valid`` high on edge ``n`` appears on
 ``pt_out_data`` with ``pt_out_valid`` high after edge ``n + 2``. Data with
 valid low is not passed, and ``pt_out_data`` then holds its last valid word.
-Neither a core reset nor ABORT affects the bus. During a pass-through reset
-``pt_out_valid`` is low and words are dropped, and the first word passed is
-the one sampled on the third ``core_clk`` edge after ``pt_rst_n`` rises.
-``pt_out_data`` is undefined during a pass-through reset and until the first
-word after it is passed.
+The two stages have no reset, so neither a core reset, a ring reset nor ABORT
+affects the bus, and the neighbor's source can leave its own reset on any
+edge. Its first valid word passes like any other. After power-up
+``pt_out_valid`` is known from the second edge with ``pt_in_valid`` low, and
+``pt_out_data`` is undefined until the first valid word has passed.
 
 Done flag
 ---------

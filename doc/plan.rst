@@ -26,7 +26,7 @@ Units
 module                 function
 =====================  ==========================================================
 ``ppe``                top level, parameter ``LANES`` (2 or 4)
-``ppe_passthru``       two stages of the neighbor's bus, own reset ``pt_rst_n``
+``ppe_passthru``       two stages of the neighbor's bus, without reset
 ``ppe_capture``        valid/ready port, CAP write, block fill count
 ``ppe_loader``         reads CAP or SPEC in bit-reversed order, does DIT stage 1
 ``ppe_phase_gen``      phase of each bin for the current step
@@ -265,12 +265,13 @@ discarded. The end of the run is then reported as for a normal end, with the
 aborted status bit set. ABORT stops a run whose host has stalled the capture
 port.
 
-The three resets are asynchronous at their pins and synchronized in their own
+The two resets are asynchronous at their pins and synchronized in their own
 domain by two flip-flops. Logic resets synchronously from the synchronizer
 output, because the kit's scan flip-flops have no asynchronous reset. With
 ``test_mode`` high the synchronizer output is taken from the pin. Every clock
-gate enable is ORed with its domain's synchronized reset, so a synchronous
-reset reaches every gated register. A reset pin must be held low for at least 8
+gate enable of the engine and the ring node is ORed with its domain's
+synchronized reset, so a synchronous reset reaches every gated register. The
+pass-through stages have no reset. A reset pin must be held low for at least 8
 cycles of its clock.
 
 Core reset alone
@@ -282,7 +283,10 @@ Core reset alone
   The core stays in reset after the synchronized reset falls until the ring
   node has acknowledged the reset through a synchronizer, so a reset of any
   length is seen by the ring and no request from before it can start a run
-  after it. A ring node that is itself in reset counts as having acknowledged.
+  after it. A ring node in reset holds its acknowledge low, and the core
+  takes the ring's own synchronized reset as the answer instead, so the core
+  can leave reset while the ring is still in reset, and every register of the
+  handshake loop has a defined state once both resets have acted.
   The core leaves reset within 4 ring cycles and 4 core cycles after
   ``core_rst_n`` rises.
 
@@ -297,12 +301,11 @@ Ring reset alone
   ``ring_out_valid`` stays low until then. This is the ring's reset recovery
   time of three cycles.
 
-Pass-through reset alone
-  Both valid flags are cleared, so ``pt_out_valid`` is low within one cycle of
-  the synchronized reset. Words presented during the reset are dropped, as the
-  neighbor's own stages do. The first word passed is the one sampled on the
-  third ``core_clk`` edge after ``pt_rst_n`` rises. Data flip-flops are not
-  reset.
+Pass-through
+  Neither reset reaches the pass-through. Its valid flags follow the
+  neighbor's source, which can leave its own reset on any edge, so the first
+  valid word after that reset leaves two cycles after it enters, like every
+  other word.
 
 Clock domain crossings
 ----------------------
@@ -336,10 +339,11 @@ Pass-through
 
 The pass-through has two stages of 512 data bits and a valid flag. Each data
 stage loads only when its valid input is high, through clock gates of at most
-32 flip-flops each whose enable is the valid flag ORed with the pass-through
-reset. The neighbor owns its latency of exactly two cycles. It shares only the
-clock and the scan chains with the engine, and has its own reset ``pt_rst_n``
-on ``core_clk``, so an engine reset or ABORT never cuts the bus.
+32 flip-flops each whose enable is the valid flag. The neighbor owns its
+latency of exactly two cycles. It shares only the clock and the scan chains
+with the engine. It has no reset, because a reset synchronized in this block
+would drop the first word of a source that leaves its reset a cycle earlier,
+so an engine reset, a ring reset or ABORT never cuts the bus.
 
 Clocks and modes
 ----------------
@@ -414,7 +418,7 @@ halos                      2 um at every macro pin edge
 interface bands            about 5 um beside each halo, fenced for that macro wrapper's
                            registers and hold buffers
 pass-through pins          M6, bit by bit at the same height on the west and east edges,
-                           ``pt_in_valid`` and ``pt_rst_n`` at mid-height
+                           ``pt_in_valid`` at mid-height
 other pins                 capture, core clock and reset, and test pins south; ring pins,
                            ring clock and reset, and ``done`` north
 power grid                 M1 and M2 rails, M5 straps at 2.16 um and M6 at 4.32 um, M5

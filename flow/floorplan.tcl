@@ -224,7 +224,7 @@ set bus_width [llength [get_ports pt_in_data*]]
 set order {}
 for {set bit 0} {$bit < $bus_width} {incr bit} {
   if {$bit == $bus_width / 2} {
-    lappend order valid reset
+    lappend order valid
   }
   lappend order $bit
 }
@@ -236,7 +236,6 @@ for {set index 0} {$index < [llength $order]} {incr index} {
   set y [expr {[lindex $slots [expr {int(($index + 0.5) * $step)}]] / double($dbu)}]
   switch -- [lindex $order $index] {
     valid { set pins [list pt_in_valid $west_edge pt_out_valid $east_edge] }
-    reset { set pins [list pt_rst_n $west_edge] }
     default {
       set bit [lindex $order $index]
       set pins [list "pt_in_data\[$bit\]" $west_edge "pt_out_data\[$bit\]" $east_edge]

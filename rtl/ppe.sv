@@ -6,7 +6,6 @@ module ppe #(
   input  logic         core_rst_n,
   input  logic         ring_clk,
   input  logic         ring_rst_n,
-  input  logic         pt_rst_n,
   input  logic         cap_valid,
   input  logic [63:0]  cap_data,
   output logic         cap_ready,
@@ -34,7 +33,6 @@ module ppe #(
 
   logic                      core_rst_sync;
   logic                      ring_rst;
-  logic                      pt_rst;
   logic                      core_rst;
 
   logic                      start_accepted;
@@ -195,17 +193,9 @@ module ppe #(
     .rst       (ring_rst)
   );
 
-  ppe_reset_sync u_pt_rst_sync (
-    .clk       (core_clk),
-    .rst_n_pin (pt_rst_n),
-    .test_mode (test_mode),
-    .rst       (pt_rst)
-  );
-
   // PASS-THROUGH
   ppe_passthru u_passthru (
     .clk       (core_clk),
-    .rst       (pt_rst),
     .scan_en   (scan_en),
     .in_valid  (pt_in_valid),
     .in_data   (pt_in_data),

@@ -91,6 +91,7 @@ module ppe_cdc (
   logic        run_end_request_sync;
 
   // synchronized into the core domain
+  logic        ring_reset_sync;
   logic        reset_acknowledge_sync;
   logic        start_request_sync;
   logic        abort_request_sync;
@@ -163,6 +164,12 @@ module ppe_cdc (
   );
 
   // SYNCHRONIZERS INTO THE CORE DOMAIN
+  ppe_sync u_ring_reset_sync (
+    .clk (core_clk),
+    .d   (ring_rst),
+    .q   (ring_reset_sync)
+  );
+
   ppe_sync u_reset_acknowledge_sync (
     .clk (core_clk),
     .d   (reset_acknowledge),
@@ -203,13 +210,18 @@ module ppe_cdc (
   // The acknowledge rises one cycle after the start, abort and readout
   // requests have fallen, so the core never leaves reset while it still sees
   // one of them. A late status request is harmless, since the ring does not
-  // sample its answer. The acknowledge is not reset, so a ring in reset still
-  // answers the core.
+  // sample its answer. A ring in reset holds the acknowledge low, and the core
+  // takes the ring's own reset as the answer instead. Every register of the
+  // handshake loop then has a defined state once both resets have acted.
   assign core_reset_active = reset_request_sync | reset_acknowledge;
   assign requests_low = !start_request & !abort_request & !readout_request;
 
-  always_ff @(posedge ring_clk)
-    reset_acknowledge <= reset_request_sync & requests_low;
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst)
+      reset_acknowledge <= 1'b0;
+    else
+      reset_acknowledge <= reset_request_sync & requests_low;
+  end
 
   assign core_reset_seen = reset_request_sync;
   assign core_ready = !core_reset_active & !busy_sync & !(run_end_request_sync & !run_end_acknowledge);
@@ -306,8 +318,8 @@ module ppe_cdc (
 
   // CORE: RESET HANDSHAKE
   // The request rises only while the acknowledge is low, so the core waits for
-  // a fresh acknowledge after every reset. The branch order also resolves an
-  // unknown acknowledge at power-up to a raised request.
+  // a fresh acknowledge after every reset. A ring in reset has no request
+  // left to drop, so it releases the core without an acknowledge.
   always_ff @(posedge core_clk) begin
     if (reset_acknowledge_sync) begin
       if (!core_rst_sync)
@@ -320,7 +332,7 @@ module ppe_cdc (
   always_ff @(posedge core_clk) begin
     if (core_rst_sync)
       reset_hold <= 1'b1;
-    else if (reset_request & reset_acknowledge_sync)
+    else if ((reset_request & reset_acknowledge_sync) | ring_reset_sync)
       reset_hold <= 1'b0;
   end
 

@@ -1,7 +1,6 @@
 // Two register stages of the neighbor's bus.
 module ppe_passthru (
   input  logic         clk,
-  input  logic         rst,
   input  logic         scan_en,
   input  logic         in_valid,
   input  logic [511:0] in_data,
@@ -17,21 +16,18 @@ module ppe_passthru (
   logic         stage2_enable;
 
   // VALID FLAGS
+  // The stages have no reset of their own, because the neighbor's source can
+  // leave its reset at any edge. Its first valid word then passes like any
+  // other, and two edges with the source idle define both flags.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage1_valid <= 1'b0;
-      out_valid <= 1'b0;
-    end else begin
-      stage1_valid <= in_valid;
-      out_valid <= stage1_valid;
-    end
+    stage1_valid <= in_valid;
+    out_valid <= stage1_valid;
   end
 
   // DATA STAGES
-  assign stage1_enable = in_valid | rst;
-  assign stage2_enable = stage1_valid | rst;
+  assign stage1_enable = in_valid;
+  assign stage2_enable = stage1_valid;
 
-  // Data loads during reset too, because the gate enable carries the reset. The valid flags hide it.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic             stage1_clock;
     logic             stage2_clock;

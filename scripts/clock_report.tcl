@@ -1,6 +1,6 @@
 # Test pins and resets, whose paths are not held to the mean arrival.
 if {![info exists clock_report_skip]} {
-  set clock_report_skip {scan_en test_mode core_rst_n ring_rst_n pt_rst_n}
+  set clock_report_skip {scan_en test_mode core_rst_n ring_rst_n}
 }
 
 proc clock_report_arrival {pin clock scene} {

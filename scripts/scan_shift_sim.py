@@ -16,7 +16,7 @@ MACRO_MODELS = ROOT / "tb" / "macros"
 LIBERTY_GROUPS = ["SIMPLE", "INVBUF", "AO", "OA", "SEQ"]
 LIBERTY_FLAVORS = ["LVT", "SLVT"]
 CHAINS = 16
-TEST_INPUTS = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "pt_rst_n", "scan_en", "test_mode"]
+TEST_INPUTS = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "scan_en", "test_mode"]
 REPEATERS = ("BUF", "INV", "HB")
 MIN_CHECKED = 32
 

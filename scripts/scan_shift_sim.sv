@@ -16,7 +16,6 @@ module scan_shift_sim;
     .ring_clk   (clock),
     .core_rst_n (1'b1),
     .ring_rst_n (1'b1),
-    .pt_rst_n   (1'b1),
     .scan_en    (1'b1),
     .test_mode  (1'b1),
     .scan_in    (scan_in),

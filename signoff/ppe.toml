@@ -109,13 +109,13 @@ load_ff = 4
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "ring_rst_n", "pt_rst_n"]
+from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each sampled by the two-stage synchronizer of its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.abort_acknowledge", "u_cdc.abort_request", "u_cdc.busy_flag", "u_cdc.readout_acknowledge", "u_cdc.readout_request", "u_cdc.reset_acknowledge", "u_cdc.reset_request", "u_cdc.run_end_acknowledge", "u_cdc.run_end_request", "u_cdc.start_acknowledge", "u_cdc.start_request", "u_cdc.status_acknowledge", "u_cdc.status_request"]
-reason = "request and acknowledge levels of the four-phase handshakes between ring_clk and core_clk"
+from = ["u_cdc.abort_acknowledge", "u_cdc.abort_request", "u_cdc.busy_flag", "u_cdc.readout_acknowledge", "u_cdc.readout_request", "u_cdc.reset_acknowledge", "u_cdc.reset_request", "u_cdc.run_end_acknowledge", "u_cdc.run_end_request", "u_cdc.start_acknowledge", "u_cdc.start_request", "u_cdc.status_acknowledge", "u_cdc.status_request", "u_ring_rst_sync.stage2_q"]
+reason = "request and acknowledge levels of the four-phase handshakes between ring_clk and core_clk, and the ring's synchronized reset, which releases a core reset while the ring is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,11 +11,14 @@ module ppe_xsim_tb;
   localparam real RESET_LOW_NS = 10.0;
   localparam int  RING_RESET_CYCLES = 12;
   localparam int  CORE_RESET_CYCLES = 80;
-  localparam int  PT_RESET_CYCLES = 25;
+  localparam int  PT_SOURCE_CYCLES = 25;
   localparam int  RING_RUN_CYCLES = 300;
 
   // A reset acts on the outputs through its two synchronizer stages and one output register.
   localparam int  ACT_CYCLES = 4;
+
+  // The pass-through has no reset, so its valid follows the neighbor's source after two edges.
+  localparam int  PT_STAGES = 2;
 
   // CLOCKS
   // Both clocks start unknown and the ring clock is offset so that no edges meet.
@@ -41,7 +44,6 @@ module ppe_xsim_tb;
   // DUT
   logic         core_rst_n = 1'bx;
   logic         ring_rst_n = 1'bx;
-  logic         pt_rst_n = 1'bx;
   logic         cap_valid = 1'bx;
   logic [63:0]  cap_data = 'x;
   logic         cap_ready;
@@ -61,7 +63,6 @@ module ppe_xsim_tb;
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
-    .pt_rst_n       (pt_rst_n),
     .cap_valid      (cap_valid),
     .cap_data       (cap_data),
     .cap_ready      (cap_ready),
@@ -153,22 +154,21 @@ module ppe_xsim_tb;
     #(RESET_LOW_NS);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    pt_rst_n = 1'b0;
 
     fork
       begin
         repeat (ACT_CYCLES) @(posedge core_clk);
         core_watch = 1'b1;
-        pt_watch = 1'b1;
       end
       begin
         repeat (ACT_CYCLES) @(posedge ring_clk);
         ring_watch = 1'b1;
       end
       begin
-        repeat (PT_RESET_CYCLES) @(negedge core_clk);
+        repeat (PT_SOURCE_CYCLES) @(negedge core_clk);
         pt_in_valid = 1'b0;
-        pt_rst_n = 1'b1;
+        repeat (PT_STAGES) @(posedge core_clk);
+        pt_watch = 1'b1;
       end
       begin
         repeat (CORE_RESET_CYCLES) @(negedge core_clk);
@@ -182,7 +182,7 @@ module ppe_xsim_tb;
       end
     join
 
-    // Words on the pass-through once its reset is over
+    // Words on the pass-through once its source is out of reset
     repeat (8) begin
       @(negedge core_clk);
       pt_in_valid = 1'b1;
