@@ -42,12 +42,8 @@ else
     case $(basename "$file") in asap7sc7p5t_*) cells+=("$file") ;; esac
   done
   python3 scripts/liberty_cells.py "${cells[@]}" --only "$netlist" -o "$work/cells.v" || exit 1
-  python3 scripts/seed_registers.py "$netlist" tests/xsim/netlist_seeds.txt "${cells[@]}" -o "$work/seeds.sv" \
-    --scope ppe_xsim_tb.dut --when "ppe_xsim_tb.core_watch && ppe_xsim_tb.ring_watch" \
-    --at "@(negedge ppe_xsim_tb.core_clk)" || exit 1
-  sources+=("$netlist" "$work/seeds.sv")
+  sources+=("$netlist")
   libraries+=(-v "$work/cells.v")
-  tops+=(--top seed_registers)
 fi
 sources+=(tb/macros/*.v "$bench")
 
