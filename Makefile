@@ -7,8 +7,8 @@ RTL ?= $(DESIGN_FILES)
 
 # Files in the flow folder other than the stage scripts count for every layout stage. The scripts from
 # the clock tree on count only for their own stages.
-LATE_STAGES := $(addprefix $(FLOW)/,cts.tcl route.tcl eco.tcl final.tcl views.tcl view_timing.tcl extract.tcl \
-                 helpers.tcl)
+LATE_STAGES := $(addprefix $(FLOW)/,cts.tcl route.tcl eco.tcl final.tcl views.tcl view_timing.tcl view_constraints.tcl \
+                 extract.tcl helpers.tcl)
 FLOW_SHARED := $(filter-out $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(FLOW)/place.tcl $(FLOW)/setup.tcl \
                 $(LATE_STAGES), $(shell find $(FLOW) -type f 2>/dev/null | sort))
 
@@ -57,14 +57,38 @@ ci:
 
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command and then the
-# project's own checks on the routed design.
-.PHONY: signoff own-checks
+# project's own checks on the routed design. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and the release target runs the release bars.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff own-checks release
 signoff: layout
-	signoff run signoff/ppe.toml
+	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+
+release: layout
+	signoff run signoff/ppe.toml --release
 
 own-checks: layout
 	python3 scripts/check_floorplan.py --chains $(BUILD)
+	$(MAKE) view-checks
 	python3 scripts/scan_shift_sim.py --def $(BUILD)/6_final.def $(BUILD)
 	$(MAKE) xsim shares SHARES_NETLIST=$(BUILD)/6_final.def
 	$(MAKE) power POWER_DEF=$(BUILD)/6_final.def POWER_SPEF=$(BUILD)/6_route.spef
+
+# HAND-OFF VIEWS
+# views/ holds the LEF, Liberty and SDC as make views writes them. The netlist stays out of the
+# repository, so its size and digest are printed for the release record.
+VIEW_FILES = ppe.lef ppe_SS.lib ppe_TT.lib ppe_FF.lib ppe_func.sdc ppe_shift.sdc
+VIEWS ?= $(BUILD)/views
+
+.PHONY: views-commit view-checks
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(VIEW_FILES)) views/
+	@echo "netlist $(BUILD)/views/ppe.v: $$(stat -c %s $(BUILD)/views/ppe.v) bytes," \
+	  "sha256 $$(sha256sum $(BUILD)/views/ppe.v | cut -d ' ' -f 1)"
+
+view-checks: $(VIEWS)/ppe.lef $(BUILD)/6_final.def $(BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/check_view_lef.py --lef $(VIEWS)/ppe.lef --def $(BUILD)/6_final.def --gds $(BUILD)/6_final.gds
+	python3 scripts/check_view_timing.py --sdc $(VIEWS)/ppe_func.sdc $(foreach corner,SS TT FF,$(VIEWS)/ppe_$(corner).lib)

@@ -1,78 +1,244 @@
 Integration notes
 =================
 
-``ppe`` is delivered as one flat hard macro with its GDS, LEF abstract,
-Liberty views for the slow, typical and fast corners, the netlist, SPEF and SDC.
-These notes cover what the chip level must provide and what it can rely on.
+``ppe`` is one flat hard macro of 128.142 x 192.240 um on ASAP7, clocked at
+1.0 GHz on ``core_clk`` and 100 MHz on ``ring_clk``. We hand it over as the GDS,
+a LEF abstract, Liberty models at SS, TT and FF, the SDC of both modes, the
+gate-level netlist and the SPEF. ``make views`` writes all of them into the
+build, and ``make views-commit`` copies the LEF, the Liberty files and the SDC
+into ``views/`` in the repository. The netlist, GDS and SPEF stay in the build,
+and the release record gives their size and SHA-256.
+
+These notes cover what the chip must provide and what it can rely on. The
+ports and registers are defined in the Conesus-PPE interface (section Ports),
+and the numbers that verification needs come from the Conesus-PPE
+specification.
+
+Hand-off views
+--------------
+
+==========================  ===========================================================
+file                        content
+==========================  ===========================================================
+``views/ppe.lef``           abstract: size, pins, and every layer from M1 to M7 blocked
+                            over the whole die
+``views/ppe_SS.lib``        timing model at SS (0.63 V, 100 C)
+``views/ppe_TT.lib``        timing model at TT
+``views/ppe_FF.lib``        timing model at FF
+``views/ppe_func.sdc``      functional constraints as the layout resolves them
+``views/ppe_shift.sdc``     scan shift constraints as the layout resolves them
+==========================  ===========================================================
+
+Each model is written in a session with that corner alone, from the
+functional SDC without driving cells, so no driver delay is counted into its
+arcs. Its setup and hold constraints already hold the block's 5% derates, while
+its clock-to-output arcs do not, so the chip's own derates must be applied to
+the model's delays as to any cell's. On ``pt_out_valid`` at SS the model gives
+377.9 ps where the block's own timing with the 1.05 late derate gives 397.0 ps.
+
+In both SDC files the port delays refer to the register whose clock arrival
+is nearest the mean (``-reference_pin``), and the ports have the BUFx4 driver
+and 4 fF load that sign-off used.
 
 Pins
 ----
 
-Signal pins sit on M4 to M6, with the pass-through bus on M6 so that it can run
-straight across the block. The tables of ``interface.rst`` give every port and
-its clock.
+Signal pins sit on M5 at the north and south edges and on M6 at the west and
+east edges. The LEF gives the box of every pin.
 
-===========  ==================================================================
-edge         pins
-===========  ==================================================================
-west         ``pt_in_valid``, ``pt_in_data[511:0]`` (M6, spread over the height), ``pt_rst_n``
-east         ``pt_out_valid``, ``pt_out_data[511:0]`` (M6, spread over the height)
-south        ``cap_*``, ``core_clk``, ``core_rst_n``, ``scan_*``, ``test_mode``
-north        ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``done``
-===========  ==================================================================
+=====  =====  ==========================================================
+edge   layer  pins
+=====  =====  ==========================================================
+west   M6     ``pt_in_data[511:0]``, ``pt_in_valid``
+east   M6     ``pt_out_data[511:0]``, ``pt_out_valid``
+south  M5     ``cap_valid``, ``cap_data[63:0]``, ``cap_ready``,
+              ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+              ``scan_in[15:0]``, ``scan_out[15:0]``
+north  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+              ``ring_in_data[47:0]``, ``ring_in_id[5:0]``,
+              ``ring_out_valid``, ``ring_out_data[47:0]``, ``done``
+supply M7     ``VDD``, ``VSS`` (see Supplies)
+=====  =====  ==========================================================
 
-``pt_in_valid`` enters at mid-height, because it fans out to the clock gates of
-the first stage along the whole west edge.
+The pass-through pins spread over the whole height of the west and east
+edges. Bit ``i`` of ``pt_in_data`` and bit ``i`` of ``pt_out_data`` are at the
+same height, so the neighbor's bus runs straight across the block.
+``pt_in_valid`` and ``pt_out_valid`` are at mid-height, because
+``pt_in_valid`` feeds the clock gates of the first stage along the whole west
+edge. The capture, core clock, reset and test pins sit along the south edge,
+and the ring pins with ``done`` in a group near the west end of the north
+edge.
 
 Supplies
 --------
 
-The block uses M1 to M7. VDD and VSS are vertical M7 straps of 0.544 um at an
-8.64 um pitch, alternating between the nets, and they are the block's supply
-pins. M8 and M9 belong to the chip. We assume horizontal chip M8 straps of
-each net every 40 um, with VDD at 10 um and VSS at 30 um above the block's
-south edge plus multiples of 40 um, and vias at every crossing with our M7
-straps of the same net. Our drop analysis feeds the grid at those crossings
-only (``scripts/feed_points.py`` writes them into the sign-off
-configuration).
+The block uses M1 to M7. Its supply pins are vertical M7 straps over the
+height of the core, (r03) um wide, alternating between VDD and VSS at a pitch of
+(r03) um. The LEF gives the position of every strap.
 
-The static drop limit of 3% per rail covers the whole path from the chip's
-bumps to the cells, so the chip's share and the block's share must add up to
-no more than 3%. The block's own share at its workload is 2.65% (18.5 mV, run
-r02), which leaves 0.35% to the chip's grid. A sparser chip M8 grid than the
-one assumed raises the block's share.
+M8 and M9 belong to the chip. The chip must run horizontal M8 straps of each
+net at a pitch of at most 40 um over the block, at any offset from its edge,
+with vias at every crossing with our M7 straps of the same net.
 
-Pass-through bus
-----------------
+The static drop limit of 3% per rail covers the whole path from the bumps to
+the cells, so the chip's share and the block's share together must stay
+within it. With the M8 grid above, the block's own share at its workload is
+(r03) mV, (r03)% of the supply, at the worst offset, which leaves (r03)% to the
+chip's grid. A sparser M8 grid raises the block's share.
 
-The two register stages of the soft-decision bus belong to the neighbor. They
-are in this netlist and share its clock and scan chains, but nothing else with
-the engine. The bus has its own reset ``pt_rst_n``, synchronized on
-``core_clk``. A core reset, a ring reset or ABORT never touches it. The latency
-is exactly two ``core_clk`` cycles. Input and output budgets are 550 ps each,
-counted from the mean clock arrival at the block's registers.
+Clocks
+------
 
-Register ring
--------------
+The two clocks are asynchronous. Every crossing between them goes through the
+synchronizers and handshakes of the Conesus-PPE specification (section Clock
+domain crossings), so the chip need not relate them.
 
-The ring node is addressed by the static input ``ring_in_id``. Every flit is
-passed on after two ``ring_clk`` cycles. After ``ring_rst_n`` rises, the ring
-master must wait three ``ring_clk`` cycles before it sends a flit to this node,
-which is the node's reset recovery time. Flits sampled in the first two cycles
-are dropped and ``ring_out_valid`` stays low until the third.
+============  =======  ========  ===================  ==========================
+clock         func     shift     uncertainty          insertion, mean (SS / TT /
+              period   period    setup / hold         FF)
+============  =======  ========  ===================  ==========================
+``core_clk``  1.0 ns   10 ns     30 / 10 ps           (r03) / (r03) / (r03) ps
+``ring_clk``  10 ns    10 ns     300 / 10 ps          (r03) / (r03) / (r03) ps
+============  =======  ========  ===================  ==========================
+
+The mean insertion at SS and FF is the clock report of the final layout (the
+mean over all registers), and at TT the midpoint of the model's clock tree
+paths. The models carry the earliest and latest arrival as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The clock report times the
+clock pin behind a BUFx4, as sign-off does, while the models count no driver,
+so their clock tree paths read about 25 ps less at SS.
 
 Resets
 ------
 
-All three resets are asynchronous at the pins, active low, and must be held for
-at least 8 cycles of their own clock. After ``core_rst_n`` rises, the engine
-stays in reset until the ring node has seen the reset, which takes up to 4
-``ring_clk`` cycles and 4 ``core_clk`` cycles. ``test_mode`` bypasses the reset
-synchronizers and must be low in functional mode.
+Both resets are asynchronous at the pin, active low, and must be held low for
+at least 8 cycles of their own clock. Each is synchronized by two flip-flops of
+its own domain, and the logic resets synchronously from the synchronizer
+output. Inside the block a reset pin reaches its synchronizer within 1.0 ns in
+the functional mode and 5.0 ns in shift, and its hold is not checked.
 
-Test
+==============  ==========  =====================================================================
+reset           clock       recovery
+==============  ==========  =====================================================================
+``core_rst_n``  core_clk    The core stays in reset until the ring node has acknowledged the
+                            reset through a synchronizer, or at once if the ring node is itself
+                            in reset. It leaves reset within 4 ``ring_clk`` and 4 ``core_clk``
+                            cycles after the pin rises. A run in progress is aborted.
+``ring_rst_n``  ring_clk    The node is out of reset from the third ``ring_clk`` edge after the
+                            pin rises. Flits sampled on the first two edges are dropped. A run in
+                            progress continues, and ``done`` still rises at its end.
+==============  ==========  =====================================================================
+
+``test_mode`` bypasses both synchronizers and must be low in the functional
+mode. Neither reset reaches the pass-through.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, with 0 ps
+as the minimum (hold) delay of every port.
+
+======================================================  ==========  ============  ============
+ports                                                   clock       func          shift
+======================================================  ==========  ============  ============
+``cap_valid``, ``cap_data``, ``cap_ready``              core_clk    400 ps        4.0 ns
+``pt_in_valid``, ``pt_in_data``                         core_clk    550 ps        4.0 ns
+``pt_out_valid``, ``pt_out_data``                       core_clk    550 ps        4.0 ns
+``done``                                                core_clk    450 ps        4.0 ns
+``scan_in[13:0]``, ``scan_out[13:0]``                   core_clk    500 ps        4.0 ns
+``ring_in_*``, ``ring_out_*``                           ring_clk    4.0 ns        4.0 ns
+``scan_in[15:14]``, ``scan_out[15:14]``                 ring_clk    4.0 ns        4.0 ns
+======================================================  ==========  ============  ============
+
+``cap_ready``, ``done``, ``pt_out_*`` and ``ring_out_*`` come straight from
+flip-flops, and ``cap_data`` and ``ring_in_*`` are registered at the port.
+``ring_in_id`` is static. ``scripts/check_view_timing.py`` compares every
+port's timing in the three models with these budgets (``make view-checks``).
+
+Pass-through bus
+----------------
+
+The two register stages of the neighbor's 512-bit bus are the neighbor's. They
+are in this netlist and share ``core_clk`` and the scan chains with the engine,
+and nothing else. A word presented with ``pt_in_valid`` high on an edge
+appears on ``pt_out_data`` with ``pt_out_valid`` high after the second edge
+after it, so the latency is exactly two ``core_clk`` cycles.
+
+The stages have no reset. A core reset, a ring reset or ABORT never touches
+the bus, and the neighbor's source may leave its own reset on any edge. After
+power-up ``pt_out_valid`` is known from the second edge with ``pt_in_valid``
+low, and ``pt_out_data`` is undefined until the first valid word has passed.
+
+At both edges the budget is 550 ps from the mean clock arrival. The neighbor
+must drive the west pins within 550 ps of that arrival, and the block then
+needs the other 450 ps of the cycle. The block drives the east pins within
+450 ps, which leaves 550 ps to the neighbor's next stage.
+
+Register ring
+-------------
+
+The node is addressed by the static input ``ring_in_id``. Every flit is passed
+on two ``ring_clk`` cycles after it is sampled, in order and one per cycle. The
+flit format, the operations and the registers are given in the Conesus-PPE
+interface (sections Ring flit and Registers). After ``ring_rst_n`` rises, the
+ring master must wait three ``ring_clk`` cycles before it sends a flit to this
+node.
+
+Scan
 ----
 
-Scan is full, with 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) shifted
-at 100 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 to 13 are on
-``core_clk`` and chains 14 and 15 on ``ring_clk``.
+Scan is full, with 16 chains. A chain is shifted at 100 MHz with ``scan_en``
+and ``test_mode`` high, in from ``scan_in[n]`` and out at ``scan_out[n]``.
+
+==========  ============  ====================
+chains      clock         length (flip-flops)
+==========  ============  ====================
+0 to 13     ``core_clk``  (r03)
+14 and 15   ``ring_clk``  (r03)
+==========  ============  ====================
+
+Every scan flip-flop passes on its inverted output, so a chain of odd length
+delivers its input inverted. No chain mixes clocks or ends on the first stage
+of a synchronizer. The chain report of the layout
+(``reports/scan_chains.txt`` in the build) gives each chain's clock, length,
+parity and its first and last flip-flop, and the order of every chain follows
+from the netlist.
+
+Power
+-----
+
+We give the power of three bench runs on the final netlist, at the TT corner
+with the parasitics extracted from the routed layout (``6_route.spef``).
+Standard cells exclude the pass-through. The macros are counted at the
+specification's figures: 4 mW for CAP, ACC and each WORK macro, and 7 mW for
+SPEC, 31 mW in all, in every run.
+
+==========  ================  =============  ===============  =======  ===========
+run         bench window      standard       pass-through     macros   block
+            (ns)              cells (mW)     (mW)             (mW)     (mW)
+==========  ================  =============  ===============  =======  ===========
+workload    (r03)             (r03)          (r03)            31       (r03)
+idle        (r03)             (r03)          (r03)            31       (r03)
+quarter     (r03)             (r03)          (r03)            31       (r03)
+==========  ================  =============  ===============  =======  ===========
+
+The bench windows are those of the bench's ``FIGURE`` lines
+(``load_start_ns`` to ``load_end_ns``, ``idle_start_ns`` to ``idle_end_ns``,
+``quarter_start_ns`` to ``quarter_end_ns``). The activity of the full load and
+of quarter duty is recorded over the whole run, from the first rise of
+``cap_ready`` to ``done``, and that of idle from 2.0 to 21.0 us, inside the
+bench's idle period. ``make power`` prints these figures and writes them to
+``reports/power.json`` in the build. For standard cells alone, idle stays
+within 15% and quarter duty within 38% of the full load.
+
+Assumptions
+-----------
+
+- The macros have typical Liberty views only. They are timed with a 10% derate
+  at every corner, and every figure that rests on them is an estimate.
+- The macros' power is the specification's figure per macro, not an analysis
+  of their activity.
+- The chip provides the M8 grid described under Supplies, and the block's drop
+  share holds only with it.
+- The chip's drivers and loads at the ports are no weaker than a BUFx4 and no
+  heavier than 4 fF, as signed off.

@@ -10,13 +10,6 @@ write_abstract_lef -bloat_occupied_layers [file join $views ppe.lef]
 write_verilog -remove_cells [concat {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]] \
   [file join $views ppe.v]
 
-# CONSTRAINTS
-# The functional constraints as the layout resolves them, with the port budgets referred to the
-# registers nearest the mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-write_sdc [file join $views ppe.sdc]
-
 # PARASITICS
 # The platform has one set of extraction rules, so the corners' files hold the same values.
 extract_wires

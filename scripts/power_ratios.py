@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -16,6 +17,10 @@ ROOT = Path(__file__).resolve().parent.parent
 LIBRARY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 IDLE_MAX = 0.15
 QUARTER_MAX = 0.38
+CORNER = "TT"
+
+# The specification's power of each macro, in mW, which stands for the macros in the block's total.
+MACRO_MW = {"fakeram_256x64": 4.0, "fakeregfile_128x64": 4.0, "fakeram7_128x64": 4.0, "fakeram_256x128": 7.0}
 
 # Each run records one window of the bench's test. The idle window lies inside the bench's own
 # idle period, which is checked against the figures that the bench prints.
@@ -24,6 +29,7 @@ RUNS = {
     "idle": ["+test=idle", "+from_ns=2000", "+to_ns=21000"],
     "quarter": ["+test=quarter", "+run=2"],
 }
+FIGURES = {"workload": "load", "idle": "idle", "quarter": "quarter"}
 BUILD_OPTIONS = ["--cc", "--exe", "--build", "--timing", "--x-assign", "0", "--x-initial", "0",
                  "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
                  "--top-module", "ppe_power_tb", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
@@ -78,6 +84,18 @@ def passthru_cells(netlist, prefix):
     return members
 
 
+# MACROS
+def count_macros(netlist):
+    counts = {}
+    unknown = set()
+    for master, _ in netlist.instances.values():
+        if master in MACRO_MW:
+            counts[master] = counts.get(master, 0) + 1
+        elif "_ASAP7_75t_" not in master and not nl.PHYSICAL.match(master):
+            unknown.add(master)
+    return counts, sorted(unknown)
+
+
 # ACTIVITY
 # The simulation counts toggles and high time for every bit of every net. Each count goes to all pins
 # on its net, in a SAIF file of the netlist's hierarchy.
@@ -129,6 +147,7 @@ def main():
     parser.add_argument("--quarter-max", type=float, default=QUARTER_MAX)
     parser.add_argument("--passthru", default="u_passthru.")
     parser.add_argument("--plant", help="sed script applied to the simulated copy of the netlist")
+    parser.add_argument("--json", default=f"{build}/reports/power.json", help="figures for other tools")
     options = parser.parse_args()
 
     if options.plant and options.work == f"{build}/power":
@@ -159,7 +178,7 @@ def main():
             subprocess.run(["sed", "-f", options.plant, str(netlist_file)], stdout=output, check=True, cwd=ROOT)
         print(f"power: {options.plant} planted in the simulated netlist")
     cells = work / "cells.v"
-    if run([sys.executable, "scripts/liberty_cells.py", *cell_libraries("TT"), "--only", str(netlist_file),
+    if run([sys.executable, "scripts/liberty_cells.py", *cell_libraries(CORNER), "--only", str(netlist_file),
             "-o", str(cells)], work / "cells.log") != 0:
         print(f"FAIL power: cell models, see {work}/cells.log")
         return 1
@@ -227,7 +246,15 @@ def main():
 
     passthru = passthru_cells(netlist, options.passthru)
     named = sum(name.startswith(options.passthru) for name in passthru)
+    macro_counts, unknown = count_macros(netlist)
+    if unknown:
+        print(f"FAIL power: no power figure for the macros {', '.join(unknown)}")
+        failed = True
+    macro_mw = sum(MACRO_MW[master] * count for master, count in macro_counts.items())
+    parasitics = str(Path(options.spef).resolve()) if options.spef else "estimated from placement"
+
     totals = {}
+    figures = {}
     for name in RUNS:
         engine = through = macros = 0.0
         for line in (work / f"{name}.cells").read_text().splitlines():
@@ -245,20 +272,58 @@ def main():
         totals[name] = engine
         start, stop = windows[name]
         annotation = re.search(r"^saif\s+(\d+)", (work / f"{name}.power.log").read_text(), re.M)
-        print(f"power {name}: {1e3 * engine:.3f} mW, window {start / 1e6:.1f} to {stop / 1e6:.1f} us "
-              f"(pass-through {1e3 * through:.3f} mW, macros {1e3 * macros:.3f} mW, "
+        bench = [re.search(rf"^FIGURE {FIGURES[name]}_{end}_ns (\d+)", logs[name], re.M) for end in ("start", "end")]
+        bench_window = [int(match.group(1)) for match in bench] if all(bench) else None
+        block = 1e3 * (engine + through) + macro_mw
+        figures[name] = {
+            "window_ns": [start / 1e3, stop / 1e3],
+            "bench_window_ns": bench_window,
+            "standard_cells_mw": round(1e3 * engine, 4),
+            "passthru_mw": round(1e3 * through, 4),
+            "macros_analysed_mw": round(1e3 * macros, 4),
+            "macros_mw": macro_mw,
+            "block_mw": round(block, 4),
+            "annotated_pins": int(annotation.group(1)) if annotation else None,
+        }
+        bench_text = (f"bench {FIGURES[name]}_start_ns {bench_window[0]} to {FIGURES[name]}_end_ns {bench_window[1]}"
+                      if bench_window else f"no FIGURE {FIGURES[name]}_start_ns and _end_ns in the bench log")
+        print(f"power {name}: {1e3 * engine:.3f} mW, window {start / 1e6:.1f} to {stop / 1e6:.1f} us, {bench_text} "
+              f"(pass-through {1e3 * through:.3f} mW, macros {1e3 * macros:.3f} mW in the analysis, "
               f"{annotation.group(1) if annotation else 'no'} pins annotated)")
+        print(f"power {name} block: {block:.3f} mW = standard cells {1e3 * engine:.3f} + pass-through "
+              f"{1e3 * through:.3f} + macros {macro_mw:.1f} at the specification's figures")
     print(f"  pass-through: {len(passthru)} cells, {named} under {options.passthru}* and "
           f"{len(passthru) - named} that serve it alone")
+    print("  macros: " + ", ".join(f"{count} x {master} at {MACRO_MW[master]:g} mW"
+                                   for master, count in sorted(macro_counts.items())) + f", {macro_mw:g} mW")
 
     # RATIOS
+    ratios = {}
     for name, limit in (("idle", options.idle_max), ("quarter", options.quarter_max)):
         ratio = totals[name] / totals["workload"]
+        ratios[f"{name}_over_workload"] = {"ratio": round(ratio, 5), "max": limit}
         verdict = "PASS" if ratio <= limit else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict} power {name}/workload: {100 * ratio:.1f}%, at most {100 * limit:.0f}% allowed")
-    print(f"power: standard cells at the typical corner, {'extracted' if options.spef else 'estimated'} wires, "
-          f"simulation {simulated - begin:.0f} s, total {time.time() - begin:.0f} s")
+    print(f"power: {CORNER} corner, {'extracted wires from ' + options.spef if options.spef else 'estimated wires'}, "
+          f"constraints {options.sdc}, simulation {simulated - begin:.0f} s, total {time.time() - begin:.0f} s")
+
+    # RECORD
+    record = {
+        "corner": CORNER,
+        "parasitics": parasitics,
+        "layout": str(layout),
+        "constraints": options.sdc,
+        "macro_mw_each": MACRO_MW,
+        "macro_count": macro_counts,
+        "passthru_cells": len(passthru),
+        "runs": figures,
+        "ratios": ratios,
+        "verdict": "FAIL" if failed else "PASS",
+    }
+    Path(options.json).parent.mkdir(parents=True, exist_ok=True)
+    Path(options.json).write_text(json.dumps(record, indent=2) + "\n")
+    print(f"power: figures in {options.json}")
     return 1 if failed else 0
 
 

@@ -131,3 +131,15 @@ reason = "ACC address held while the readout request is high and taken by the co
 scheme = "qualified"
 from = ["u_cdc.snapshot_step", "u_cdc.snapshot_block", "u_cdc.readout_word", "u_cdc.run_end_flag"]
 reason = "status, readout word and end flag held by the core while its acknowledge or request is high, sampled by the ring after it has seen that level synchronized"
+
+[[rebuilt]]
+committed = "views/ppe.lef"
+built = "build/ppe/views/ppe.lef"
+
+[[rebuilt]]
+committed = "views/ppe_*.lib"
+built = "build/ppe/views/ppe_*.lib"
+
+[[rebuilt]]
+committed = "views/ppe_*.sdc"
+built = "build/ppe/views/ppe_*.sdc"

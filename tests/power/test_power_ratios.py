@@ -25,3 +25,17 @@ def test_activity_reaches_every_pin_of_its_net(tmp_path):
     assert "(pt_in_data\\[0\\] (T0 3000) (T1 1000) (TX 0) (TC 3))" in text
     assert text.count("(CLK (T0 2000) (T1 2000) (TX 0) (TC 8))") == 3
     assert " (INSTANCE output_0 (NET\n  (A (T0 3500) (T1 500) (TX 0) (TC 2))" in text
+
+
+def test_macros_are_counted_by_master_and_an_unknown_one_is_named():
+    netlist = nl.Netlist()
+    for name, master in [("u_cap_mem.u_macro", "fakeram_256x64"), ("u_spec_mem.u_macro", "fakeram_256x128"),
+                         ("u_work0_mem.u_macro", "fakeregfile_128x64"), ("u_work1_mem.u_macro", "fakeregfile_128x64"),
+                         ("tap_1", "TAPCELL_ASAP7_75t_R"), ("u_buffer", "BUFx2_ASAP7_75t_L")]:
+        netlist.instances[name] = (master, {})
+    counts, unknown = power_ratios.count_macros(netlist)
+    assert counts == {"fakeram_256x64": 1, "fakeram_256x128": 1, "fakeregfile_128x64": 2}
+    assert unknown == []
+    assert sum(power_ratios.MACRO_MW[master] * count for master, count in counts.items()) == 19.0
+    netlist.instances["u_rom.u_macro"] = ("fakerom_64x32", {})
+    assert power_ratios.count_macros(netlist)[1] == ["fakerom_64x32"]
