@@ -54,7 +54,9 @@
       "+test=abort",
       "+test=limits",
       "+test=fullscale",
-      "+test=races"
+      "+test=races",
+      "+test=pt_first",
+      "+test=abort_cap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -118,3 +118,28 @@ fix.
        is repeated after the ring leaves reset, and ``done`` rises on its
        acknowledgement.
      - ``ring_reset`` (reset around the end of a run)
+   * - S3
+     - ABORT while about 100 words of the next block are in CAP could leave
+       the fill count or a taken word behind, so that the next run starts
+       mid-block instead of at the host's sample 0.
+     - serious
+     - None needed. ABORT restarts the fill count, ``cap_ready`` stays low
+       until the next START, and every block is written again from address 0
+       before it is read. The run with 100 words in CAP, one with 93, and a
+       sweep of 16 ABORTs around the 256th word all match the model after a
+       new START.
+     - ``abort_cap`` (every ACC word against the model, ``cap_ready`` low
+       while idle, exactly NUM_BLOCKS x 256 words a run)
+   * - S4
+     - The pass-through's valid flags were cleared by the block's own
+       synchronized ``pt_rst_n``, so a neighbor's source that leaves its reset
+       one cycle earlier than that synchronizer lost its first word.
+     - serious
+     - The pass-through has no reset, and ``pt_rst_n`` is removed. Its valid
+       flags follow the source from any edge. This is an RTL change after the
+       freeze, with the same outline. On the previous RTL the new run fails
+       (``pt_out_valid 0 after core edge 1056, expected 1 (the source's first
+       word after its reset sampled on edge 1055)``, and 0 of 19 first words
+       passed).
+     - ``pt_first`` (the source leaves reset from 8 cycles before to 40 after
+       the old synchronizer's release, in runs and resets) and ``pt_reset``
