@@ -86,6 +86,7 @@ VIEWS ?= $(BUILD)/views
 views-commit: views
 	mkdir -p views
 	cp $(addprefix $(BUILD)/views/,$(VIEW_FILES)) views/
+	cp $(BUILD)/reports/scan_order.txt views/ppe_scan_order.txt
 	@echo "netlist $(BUILD)/views/ppe.v: $$(stat -c %s $(BUILD)/views/ppe.v) bytes," \
 	  "sha256 $$(sha256sum $(BUILD)/views/ppe.v | cut -d ' ' -f 1)"
 

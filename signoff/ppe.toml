@@ -143,3 +143,7 @@ built = "build/ppe/views/ppe_*.lib"
 [[rebuilt]]
 committed = "views/ppe_*.sdc"
 built = "build/ppe/views/ppe_*.sdc"
+
+[[rebuilt]]
+committed = "views/ppe_scan_order.txt"
+built = "build/ppe/reports/scan_order.txt"
