@@ -76,6 +76,23 @@ own-checks: layout
 	$(MAKE) xsim shares SHARES_NETLIST=$(BUILD)/6_final.def
 	$(MAKE) power POWER_DEF=$(BUILD)/6_final.def POWER_SPEF=$(BUILD)/6_route.spef
 
+# DROP AT EACH OFFSET OF THE CHIP'S ROWS
+# The chip may place its M8 rows anywhere across their 40 um pitch. Each offset gets a copy of the
+# sign-off configuration with its own feed points, and the drop is judged at every one.
+DROP_OFFSETS ?= 2.5 12.5 22.5 32.5
+DROP_DIR ?= $(BUILD)/drop
+
+.PHONY: drop-offsets
+drop-offsets: layout
+	mkdir -p $(DROP_DIR)
+	for offset in $(DROP_OFFSETS); do \
+	  python3 scripts/feed_points.py $(BUILD)/6_final.def --config signoff/ppe.toml --vdd-offset $$offset \
+	    --vss-offset $$(awk "BEGIN { print $$offset + 20 }") > $(DROP_DIR)/rows$$offset.toml || exit 1; \
+	  signoff run $(DROP_DIR)/rows$$offset.toml --only power,ir --out $(DROP_DIR)/rows$$offset \
+	    > $(DROP_DIR)/rows$$offset.log 2>&1 & \
+	done; wait
+	python3 scripts/drop_offsets.py $(addprefix $(DROP_DIR)/rows,$(DROP_OFFSETS))
+
 # HAND-OFF VIEWS
 # views/ holds the LEF, Liberty and SDC as make views writes them. The netlist stays out of the
 # repository, so its size and digest are printed for the release record.

@@ -421,9 +421,12 @@ pass-through pins          M6, bit by bit at the same height on the west and eas
                            ``pt_in_valid`` at mid-height
 other pins                 capture, core clock and reset, and test pins south; ring pins,
                            ring clock and reset, and ``done`` north
-power grid                 M1 and M2 rails, M5 straps at 2.16 um and M6 at 4.32 um, M5
-                           grids over each macro's M4 supply pins, and M7 straps of
-                           0.544 um at 8.64 um that are the block's supply pins
+power grid                 M1 and M2 rails, M5 straps at 2.16 um and M6 at 4.32 um
+                           (0.544 um wide within 40 um of the south and north edges,
+                           0.288 um between), nearly solid M5 over each macro's M4
+                           supply pins, and M7 straps of 0.544 um at 8.64 um that are
+                           the block's supply pins, with three more pairs in each
+                           pitch over the macro columns
 routing                    signals on M1 to M7; M8 and M9 belong to the chip
 =========================  ==============================================================
 

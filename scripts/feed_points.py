@@ -4,8 +4,9 @@
 import argparse
 import re
 
-# The chip's M8 straps of each net, assumed 40 um apart, with the VSS rows halfway between the VDD rows.
-ROWS = {"VDD": (10.0, 40.0), "VSS": (30.0, 40.0)}
+# The chip's M8 straps of each net are assumed 40 um apart, with the VSS rows halfway between the VDD rows.
+PITCH = 40.0
+OFFSETS = {"VDD": 10.0, "VSS": 30.0}
 
 
 def m7_straps(path):
@@ -27,20 +28,48 @@ def m7_straps(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="final DEF")
+    parser.add_argument("--config", help="print this sign-off configuration with its feed points replaced")
+    parser.add_argument("--pitch", type=float, default=PITCH, help="pitch of each net's M8 rows in um")
+    for net, offset in OFFSETS.items():
+        parser.add_argument(f"--{net.lower()}-offset", type=float, default=offset,
+                            help=f"height of the lowest {net} row above the south edge in um")
     arguments = parser.parse_args()
+    if arguments.pitch <= 0:
+        parser.error("the pitch must be positive")
     straps = m7_straps(arguments.layout)
-    for net, (offset, pitch) in ROWS.items():
+    lines = []
+    for net in OFFSETS:
+        # An offset is taken modulo the pitch, so that the rows always start within one pitch of the south edge.
+        offset = getattr(arguments, f"{net.lower()}_offset") % arguments.pitch
         points = []
         for x, bottom, top in sorted(straps[net]):
-            y = offset
-            while y <= top:
+            row = 0
+            while (y := offset + row * arguments.pitch) <= top:
+                row += 1
                 if y >= bottom:
                     points.append(f'["M7", {x:.3f}, {y:.3f}]')
-                y += pitch
-        print(f"sources.{net} = [")
+        if not points:
+            raise SystemExit(f"no M7 strap of {net} meets a row")
+        lines.append(f"sources.{net} = [")
         for index in range(0, len(points), 4):
-            print("  " + ", ".join(points[index:index + 4]) + ",")
-        print("]")
+            lines.append("  " + ", ".join(points[index:index + 4]) + ",")
+        lines.append("]")
+    if not arguments.config:
+        print("\n".join(lines))
+        return
+
+    # CONFIGURATION
+    # The new points take the place of the old ones, which run from the first source line to the
+    # bracket that closes the last.
+    with open(arguments.config) as config:
+        old = config.read().splitlines()
+    starts = [index for index, line in enumerate(old) if line.startswith("sources.")]
+    if len(starts) != len(OFFSETS):
+        raise SystemExit(f"{arguments.config}: expected {len(OFFSETS)} source lists, found {len(starts)}")
+    end = next((index for index in range(starts[-1], len(old)) if old[index] == "]"), None)
+    if end is None:
+        raise SystemExit(f"{arguments.config}: the last source list has no closing bracket")
+    print("\n".join(old[:starts[0]] + lines + old[end + 1:]))
 
 
 if __name__ == "__main__":
