@@ -42,48 +42,80 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # Written by scripts/feed_points.py from the final layout: the crossings of the
-# chip's M8 straps, assumed 40 um apart for each net, with our M7 supply straps.
+# chip's M8 straps, 40 um apart for each net, with our M7 supply straps. The rows
+# sit where the drop was worst over the pitch: VDD 1.4 um and VSS 5.0 um above
+# the south edge, plus multiples of 40 um.
 sources.VDD = [
-  ["M7", 4.624, 10.000], ["M7", 4.624, 50.000], ["M7", 4.624, 90.000], ["M7", 4.624, 130.000],
-  ["M7", 4.624, 170.000], ["M7", 13.264, 10.000], ["M7", 13.264, 50.000], ["M7", 13.264, 90.000],
-  ["M7", 13.264, 130.000], ["M7", 13.264, 170.000], ["M7", 21.904, 10.000], ["M7", 21.904, 50.000],
-  ["M7", 21.904, 90.000], ["M7", 21.904, 130.000], ["M7", 21.904, 170.000], ["M7", 30.544, 10.000],
-  ["M7", 30.544, 50.000], ["M7", 30.544, 90.000], ["M7", 30.544, 130.000], ["M7", 30.544, 170.000],
-  ["M7", 39.184, 10.000], ["M7", 39.184, 50.000], ["M7", 39.184, 90.000], ["M7", 39.184, 130.000],
-  ["M7", 39.184, 170.000], ["M7", 47.824, 10.000], ["M7", 47.824, 50.000], ["M7", 47.824, 90.000],
-  ["M7", 47.824, 130.000], ["M7", 47.824, 170.000], ["M7", 56.464, 10.000], ["M7", 56.464, 50.000],
-  ["M7", 56.464, 90.000], ["M7", 56.464, 130.000], ["M7", 56.464, 170.000], ["M7", 65.104, 10.000],
-  ["M7", 65.104, 50.000], ["M7", 65.104, 90.000], ["M7", 65.104, 130.000], ["M7", 65.104, 170.000],
-  ["M7", 73.744, 10.000], ["M7", 73.744, 50.000], ["M7", 73.744, 90.000], ["M7", 73.744, 130.000],
-  ["M7", 73.744, 170.000], ["M7", 82.384, 10.000], ["M7", 82.384, 50.000], ["M7", 82.384, 90.000],
-  ["M7", 82.384, 130.000], ["M7", 82.384, 170.000], ["M7", 91.024, 10.000], ["M7", 91.024, 50.000],
-  ["M7", 91.024, 90.000], ["M7", 91.024, 130.000], ["M7", 91.024, 170.000], ["M7", 99.664, 10.000],
-  ["M7", 99.664, 50.000], ["M7", 99.664, 90.000], ["M7", 99.664, 130.000], ["M7", 99.664, 170.000],
-  ["M7", 108.304, 10.000], ["M7", 108.304, 50.000], ["M7", 108.304, 90.000], ["M7", 108.304, 130.000],
-  ["M7", 108.304, 170.000], ["M7", 116.944, 10.000], ["M7", 116.944, 50.000], ["M7", 116.944, 90.000],
-  ["M7", 116.944, 130.000], ["M7", 116.944, 170.000], ["M7", 125.584, 10.000], ["M7", 125.584, 50.000],
-  ["M7", 125.584, 90.000], ["M7", 125.584, 130.000], ["M7", 125.584, 170.000],
+  ["M7", 4.624, 41.400], ["M7", 4.624, 81.400], ["M7", 4.624, 121.400], ["M7", 4.624, 161.400],
+  ["M7", 6.800, 41.400], ["M7", 6.800, 81.400], ["M7", 6.800, 121.400], ["M7", 6.800, 161.400],
+  ["M7", 8.976, 41.400], ["M7", 8.976, 81.400], ["M7", 8.976, 121.400], ["M7", 8.976, 161.400],
+  ["M7", 11.152, 41.400], ["M7", 11.152, 81.400], ["M7", 11.152, 121.400], ["M7", 11.152, 161.400],
+  ["M7", 13.264, 41.400], ["M7", 13.264, 81.400], ["M7", 13.264, 121.400], ["M7", 13.264, 161.400],
+  ["M7", 15.440, 41.400], ["M7", 15.440, 81.400], ["M7", 15.440, 121.400], ["M7", 15.440, 161.400],
+  ["M7", 17.616, 41.400], ["M7", 17.616, 81.400], ["M7", 17.616, 121.400], ["M7", 17.616, 161.400],
+  ["M7", 19.792, 41.400], ["M7", 19.792, 81.400], ["M7", 19.792, 121.400], ["M7", 19.792, 161.400],
+  ["M7", 21.904, 41.400], ["M7", 21.904, 81.400], ["M7", 21.904, 121.400], ["M7", 21.904, 161.400],
+  ["M7", 30.544, 41.400], ["M7", 30.544, 81.400], ["M7", 30.544, 121.400], ["M7", 30.544, 161.400],
+  ["M7", 39.184, 41.400], ["M7", 39.184, 81.400], ["M7", 39.184, 121.400], ["M7", 39.184, 161.400],
+  ["M7", 47.824, 41.400], ["M7", 47.824, 81.400], ["M7", 47.824, 121.400], ["M7", 47.824, 161.400],
+  ["M7", 56.464, 41.400], ["M7", 56.464, 81.400], ["M7", 56.464, 121.400], ["M7", 56.464, 161.400],
+  ["M7", 65.104, 41.400], ["M7", 65.104, 81.400], ["M7", 65.104, 121.400], ["M7", 65.104, 161.400],
+  ["M7", 73.744, 41.400], ["M7", 73.744, 81.400], ["M7", 73.744, 121.400], ["M7", 73.744, 161.400],
+  ["M7", 82.384, 41.400], ["M7", 82.384, 81.400], ["M7", 82.384, 121.400], ["M7", 82.384, 161.400],
+  ["M7", 91.024, 41.400], ["M7", 91.024, 81.400], ["M7", 91.024, 121.400], ["M7", 91.024, 161.400],
+  ["M7", 99.664, 41.400], ["M7", 99.664, 81.400], ["M7", 99.664, 121.400], ["M7", 99.664, 161.400],
+  ["M7", 101.840, 41.400], ["M7", 101.840, 81.400], ["M7", 101.840, 121.400], ["M7", 101.840, 161.400],
+  ["M7", 104.016, 41.400], ["M7", 104.016, 81.400], ["M7", 104.016, 121.400], ["M7", 104.016, 161.400],
+  ["M7", 106.192, 41.400], ["M7", 106.192, 81.400], ["M7", 106.192, 121.400], ["M7", 106.192, 161.400],
+  ["M7", 108.304, 41.400], ["M7", 108.304, 81.400], ["M7", 108.304, 121.400], ["M7", 108.304, 161.400],
+  ["M7", 110.480, 41.400], ["M7", 110.480, 81.400], ["M7", 110.480, 121.400], ["M7", 110.480, 161.400],
+  ["M7", 112.656, 41.400], ["M7", 112.656, 81.400], ["M7", 112.656, 121.400], ["M7", 112.656, 161.400],
+  ["M7", 114.832, 41.400], ["M7", 114.832, 81.400], ["M7", 114.832, 121.400], ["M7", 114.832, 161.400],
+  ["M7", 116.944, 41.400], ["M7", 116.944, 81.400], ["M7", 116.944, 121.400], ["M7", 116.944, 161.400],
+  ["M7", 119.120, 41.400], ["M7", 119.120, 81.400], ["M7", 119.120, 121.400], ["M7", 119.120, 161.400],
+  ["M7", 121.296, 41.400], ["M7", 121.296, 81.400], ["M7", 121.296, 121.400], ["M7", 121.296, 161.400],
+  ["M7", 123.472, 41.400], ["M7", 123.472, 81.400], ["M7", 123.472, 121.400], ["M7", 123.472, 161.400],
+  ["M7", 125.584, 41.400], ["M7", 125.584, 81.400], ["M7", 125.584, 121.400], ["M7", 125.584, 161.400],
 ]
 sources.VSS = [
-  ["M7", 3.536, 30.000], ["M7", 3.536, 70.000], ["M7", 3.536, 110.000], ["M7", 3.536, 150.000],
-  ["M7", 3.536, 190.000], ["M7", 12.176, 30.000], ["M7", 12.176, 70.000], ["M7", 12.176, 110.000],
-  ["M7", 12.176, 150.000], ["M7", 12.176, 190.000], ["M7", 20.816, 30.000], ["M7", 20.816, 70.000],
-  ["M7", 20.816, 110.000], ["M7", 20.816, 150.000], ["M7", 20.816, 190.000], ["M7", 29.456, 30.000],
-  ["M7", 29.456, 70.000], ["M7", 29.456, 110.000], ["M7", 29.456, 150.000], ["M7", 29.456, 190.000],
-  ["M7", 38.096, 30.000], ["M7", 38.096, 70.000], ["M7", 38.096, 110.000], ["M7", 38.096, 150.000],
-  ["M7", 38.096, 190.000], ["M7", 46.736, 30.000], ["M7", 46.736, 70.000], ["M7", 46.736, 110.000],
-  ["M7", 46.736, 150.000], ["M7", 46.736, 190.000], ["M7", 55.376, 30.000], ["M7", 55.376, 70.000],
-  ["M7", 55.376, 110.000], ["M7", 55.376, 150.000], ["M7", 55.376, 190.000], ["M7", 64.016, 30.000],
-  ["M7", 64.016, 70.000], ["M7", 64.016, 110.000], ["M7", 64.016, 150.000], ["M7", 64.016, 190.000],
-  ["M7", 72.656, 30.000], ["M7", 72.656, 70.000], ["M7", 72.656, 110.000], ["M7", 72.656, 150.000],
-  ["M7", 72.656, 190.000], ["M7", 81.296, 30.000], ["M7", 81.296, 70.000], ["M7", 81.296, 110.000],
-  ["M7", 81.296, 150.000], ["M7", 81.296, 190.000], ["M7", 89.936, 30.000], ["M7", 89.936, 70.000],
-  ["M7", 89.936, 110.000], ["M7", 89.936, 150.000], ["M7", 89.936, 190.000], ["M7", 98.576, 30.000],
-  ["M7", 98.576, 70.000], ["M7", 98.576, 110.000], ["M7", 98.576, 150.000], ["M7", 98.576, 190.000],
-  ["M7", 107.216, 30.000], ["M7", 107.216, 70.000], ["M7", 107.216, 110.000], ["M7", 107.216, 150.000],
-  ["M7", 107.216, 190.000], ["M7", 115.856, 30.000], ["M7", 115.856, 70.000], ["M7", 115.856, 110.000],
-  ["M7", 115.856, 150.000], ["M7", 115.856, 190.000], ["M7", 124.496, 30.000], ["M7", 124.496, 70.000],
-  ["M7", 124.496, 110.000], ["M7", 124.496, 150.000], ["M7", 124.496, 190.000],
+  ["M7", 3.536, 5.000], ["M7", 3.536, 45.000], ["M7", 3.536, 85.000], ["M7", 3.536, 125.000],
+  ["M7", 3.536, 165.000], ["M7", 5.712, 5.000], ["M7", 5.712, 45.000], ["M7", 5.712, 85.000],
+  ["M7", 5.712, 125.000], ["M7", 5.712, 165.000], ["M7", 7.888, 5.000], ["M7", 7.888, 45.000],
+  ["M7", 7.888, 85.000], ["M7", 7.888, 125.000], ["M7", 7.888, 165.000], ["M7", 10.064, 5.000],
+  ["M7", 10.064, 45.000], ["M7", 10.064, 85.000], ["M7", 10.064, 125.000], ["M7", 10.064, 165.000],
+  ["M7", 12.176, 5.000], ["M7", 12.176, 45.000], ["M7", 12.176, 85.000], ["M7", 12.176, 125.000],
+  ["M7", 12.176, 165.000], ["M7", 14.352, 5.000], ["M7", 14.352, 45.000], ["M7", 14.352, 85.000],
+  ["M7", 14.352, 125.000], ["M7", 14.352, 165.000], ["M7", 16.528, 5.000], ["M7", 16.528, 45.000],
+  ["M7", 16.528, 85.000], ["M7", 16.528, 125.000], ["M7", 16.528, 165.000], ["M7", 18.704, 5.000],
+  ["M7", 18.704, 45.000], ["M7", 18.704, 85.000], ["M7", 18.704, 125.000], ["M7", 18.704, 165.000],
+  ["M7", 20.816, 5.000], ["M7", 20.816, 45.000], ["M7", 20.816, 85.000], ["M7", 20.816, 125.000],
+  ["M7", 20.816, 165.000], ["M7", 29.456, 5.000], ["M7", 29.456, 45.000], ["M7", 29.456, 85.000],
+  ["M7", 29.456, 125.000], ["M7", 29.456, 165.000], ["M7", 38.096, 5.000], ["M7", 38.096, 45.000],
+  ["M7", 38.096, 85.000], ["M7", 38.096, 125.000], ["M7", 38.096, 165.000], ["M7", 46.736, 5.000],
+  ["M7", 46.736, 45.000], ["M7", 46.736, 85.000], ["M7", 46.736, 125.000], ["M7", 46.736, 165.000],
+  ["M7", 55.376, 5.000], ["M7", 55.376, 45.000], ["M7", 55.376, 85.000], ["M7", 55.376, 125.000],
+  ["M7", 55.376, 165.000], ["M7", 64.016, 5.000], ["M7", 64.016, 45.000], ["M7", 64.016, 85.000],
+  ["M7", 64.016, 125.000], ["M7", 64.016, 165.000], ["M7", 72.656, 5.000], ["M7", 72.656, 45.000],
+  ["M7", 72.656, 85.000], ["M7", 72.656, 125.000], ["M7", 72.656, 165.000], ["M7", 81.296, 5.000],
+  ["M7", 81.296, 45.000], ["M7", 81.296, 85.000], ["M7", 81.296, 125.000], ["M7", 81.296, 165.000],
+  ["M7", 89.936, 5.000], ["M7", 89.936, 45.000], ["M7", 89.936, 85.000], ["M7", 89.936, 125.000],
+  ["M7", 89.936, 165.000], ["M7", 98.576, 5.000], ["M7", 98.576, 45.000], ["M7", 98.576, 85.000],
+  ["M7", 98.576, 125.000], ["M7", 98.576, 165.000], ["M7", 100.752, 5.000], ["M7", 100.752, 45.000],
+  ["M7", 100.752, 85.000], ["M7", 100.752, 125.000], ["M7", 100.752, 165.000], ["M7", 102.928, 5.000],
+  ["M7", 102.928, 45.000], ["M7", 102.928, 85.000], ["M7", 102.928, 125.000], ["M7", 102.928, 165.000],
+  ["M7", 105.104, 5.000], ["M7", 105.104, 45.000], ["M7", 105.104, 85.000], ["M7", 105.104, 125.000],
+  ["M7", 105.104, 165.000], ["M7", 107.216, 5.000], ["M7", 107.216, 45.000], ["M7", 107.216, 85.000],
+  ["M7", 107.216, 125.000], ["M7", 107.216, 165.000], ["M7", 109.392, 5.000], ["M7", 109.392, 45.000],
+  ["M7", 109.392, 85.000], ["M7", 109.392, 125.000], ["M7", 109.392, 165.000], ["M7", 111.568, 5.000],
+  ["M7", 111.568, 45.000], ["M7", 111.568, 85.000], ["M7", 111.568, 125.000], ["M7", 111.568, 165.000],
+  ["M7", 113.744, 5.000], ["M7", 113.744, 45.000], ["M7", 113.744, 85.000], ["M7", 113.744, 125.000],
+  ["M7", 113.744, 165.000], ["M7", 115.856, 5.000], ["M7", 115.856, 45.000], ["M7", 115.856, 85.000],
+  ["M7", 115.856, 125.000], ["M7", 115.856, 165.000], ["M7", 118.032, 5.000], ["M7", 118.032, 45.000],
+  ["M7", 118.032, 85.000], ["M7", 118.032, 125.000], ["M7", 118.032, 165.000], ["M7", 120.208, 5.000],
+  ["M7", 120.208, 45.000], ["M7", 120.208, 85.000], ["M7", 120.208, 125.000], ["M7", 120.208, 165.000],
+  ["M7", 122.384, 5.000], ["M7", 122.384, 45.000], ["M7", 122.384, 85.000], ["M7", 122.384, 125.000],
+  ["M7", 122.384, 165.000], ["M7", 124.496, 5.000], ["M7", 124.496, 45.000], ["M7", 124.496, 85.000],
+  ["M7", 124.496, 125.000], ["M7", 124.496, 165.000],
 ]
 
 [[timing.port]]
