@@ -55,6 +55,16 @@ $(BUILD)/stamps/%: $$(call built_inputs,$$*) FORCE
 ci:
 	BUILD=$(BUILD) scripts/ci_checks.sh
 
+# MUTANT PROOFS
+# Each surviving mutant in tests/mutants is proved to change no output, and each control must come
+# out as a difference. The last step proves that every clock gate of the core opens in reset.
+FORMAL_BUILD ?= build/formal
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	FORMAL_BUILD=$(FORMAL_BUILD) bash tests/mutants/prove.sh all
+	FORMAL_BUILD=$(FORMAL_BUILD) bash tests/mutants/reset_term.sh
+
 # SIGN-OFF
 # Rebuilds the layout from the sources, runs the sign-off command and then the
 # project's own checks on the routed design. SIGNOFF_FLAGS=--record renews

@@ -143,3 +143,92 @@ fix.
        passed).
      - ``pt_first`` (the source leaves reset from 8 cycles before to 40 after
        the old synchronizer's release, in runs and resets) and ``pt_reset``
+
+Mutants that the bench does not catch
+-------------------------------------
+
+Sign-off draws 30 mutants of the whole RTL and 20 of the control logic, and
+the bench catches 26 and 16 of them. We answer a survivor that changes no
+output with a proof rather than a test, in ``make mutant-proofs``. Each file in
+``tests/mutants`` repeats one drawn mutant on a copy of the RTL, names the
+region of the design that holds it and states the expected verdict. The region
+is cut out with every signal that leaves it as an output, and the rest of the
+design must come out the same in both copies. Clock gates become enables of
+the registers behind them, which must all lie in the region, and both copies
+start from the same arbitrary state. Idle macro read data is a free value
+shared by the copies. Only a proof by sequential signal correspondence counts
+as equivalent, and each proof has a control, a nearby change that reaches an
+output, which must come out as a difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 28 30
+
+   * - mutant
+     - change
+     - status
+     - evidence
+   * - 2 (all)
+     - bit 59 of WORK2's registered write data stuck at 1
+     - proved to change no output
+     - ``work2_data59_stuck1`` (65 s), control ``work2_data3_stuck1``
+   * - 11 (all)
+     - test enable of the capture clock gate inverted
+     - proved to change no output with ``scan_en`` low
+     - ``capture_gate_test_inverted`` (84 s), control
+       ``capture_gate_open_address``
+   * - 102 (control)
+     - reset term of the WORK1 write gate inverted, so the gate is open
+       outside reset and follows the write enable in reset
+     - proved to change no output
+     - ``work1_write_gate_open`` (65 s), control
+       ``work1_write_gate_open_data``
+   * - 16 (all)
+     - the flag of a word taken in the ABORT cycle is kept
+     - open: the proof did not finish in 11 minutes
+     - argument below
+   * - 12 (all)
+     - reset term of the loader gate enable stuck at 1, so the gate never
+       closes
+     - open: the proof did not finish
+     - ``tests/mutants/open``, argument below
+   * - 96 (control)
+     - the loader's clock enable ignores the words still in flight, so it
+       stays on
+     - open: the proof did not finish
+     - ``tests/mutants/open``
+   * - 106 (control)
+     - the loader's first sample is taken on every valid word
+     - open: the proof did not finish
+     - ``tests/mutants/open``
+   * - 90 (control)
+     - ``cap_ready`` rises one cycle later after the loader releases CAP
+     - changes a port, in a cycle that the specification leaves free
+     - Conesus-PPE interface, section Capture port
+
+Mutant 16 cannot reach a port. ``taken_q`` can only be set in the ABORT cycle
+itself, because ``cap_ready`` falls on the next edge. The extra CAP write goes
+to the address of that word, and the next run writes all 256 addresses from 0
+before ``block_full`` rises, so the word is overwritten before any read.
+``block_full``, which the extra write may set, is read only by the sequencer
+in ``WAIT_BLOCK``. After an ABORT the sequencer passes through ``STOP`` and
+``IDLE`` and enters ``WAIT_BLOCK`` only on a START, and that same START
+clears ``block_full``. No register of the host interface holds either signal.
+This is an argument, not a proof.
+
+The loader gate mutants (12, 96 and 106) leave the gate open or the first
+sample loaded more often. With the loader alone as the region, a bounded check
+finds a difference at frame 11, but it needs the loader to be restarted in the
+other direction while its reads are still in flight, which the sequencer never
+does. With the sequencer in the region, correspondence, induction to 14 frames
+and property-directed reachability all stopped without a result, so these stay
+open.
+
+Fix R5 puts ``core_rst`` into the enable of every clock gate of the core, so
+that a register behind a closed gate still takes its reset. No register
+behind the loader gate has a reset, so the term changes no output there, and
+neither the bench nor the four-state simulation fails without it.
+``tests/mutants/reset_term.sh`` therefore proves the rule itself: every clock
+gate of the core except the pass-through's is open while ``core_rst`` is
+high, whatever the registers hold. It passes on the RTL and fails with the
+loader gate's term removed.

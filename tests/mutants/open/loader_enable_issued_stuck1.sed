@@ -1,0 +1,7 @@
+# rtl/ppe_loader.sv
+# region: c:u_sequencer c:u_loader_gate c:u_loader c:u_phase_gen c:u_sine_table c:u_rotator c:u_loader_gate %ci1:+[en] %ci1 t:$or %i
+# expect: equivalent
+# reset: core_rst
+# abstract: $mul
+# frames: 10
+s/clock_enable <= start | running_q | (|issued_q) | sum_valid_q;/clock_enable <= start | running_q | (1'b1) | sum_valid_q;/
