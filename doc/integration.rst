@@ -73,8 +73,10 @@ Supplies
 --------
 
 The block uses M1 to M7. Its supply pins are vertical M7 straps over the
-height of the core, (r03) um wide, alternating between VDD and VSS at a pitch of
-(r03) um. The LEF gives the position of every strap.
+height of the core, 0.544 um wide, in VDD and VSS pairs every 8.64 um. Over the
+macro columns, and over two pitches of cells beside the WORK macros, each
+pitch holds three more pairs, so the pairs there repeat every 2.16 um. The LEF gives the position of every
+strap.
 
 M8 and M9 belong to the chip. The chip must run horizontal M8 straps of each
 net at a pitch of at most 40 um over the block, at any offset from its edge,
@@ -83,8 +85,8 @@ with vias at every crossing with our M7 straps of the same net.
 The static drop limit of 3% per rail covers the whole path from the bumps to
 the cells, so the chip's share and the block's share together must stay
 within it. With the M8 grid above, the block's own share at its workload is
-(r03) mV, (r03)% of the supply, at the worst offset, which leaves (r03)% to the
-chip's grid. A sparser M8 grid raises the block's share.
+16.1 mV, 2.30% of the supply, at the worst offset (run r03), which leaves
+0.70% to the chip's grid. A sparser M8 grid raises the block's share.
 
 Clocks
 ------
@@ -97,16 +99,17 @@ domain crossings), so the chip need not relate them.
 clock         func     shift     uncertainty          insertion, mean (SS / TT /
               period   period    setup / hold         FF)
 ============  =======  ========  ===================  ==========================
-``core_clk``  1.0 ns   10 ns     30 / 10 ps           (r03) / (r03) / (r03) ps
-``ring_clk``  10 ns    10 ns     300 / 10 ps          (r03) / (r03) / (r03) ps
+``core_clk``  1.0 ns   10 ns     30 / 10 ps           268.1 / 195.5 / 160.1 ps
+``ring_clk``  10 ns    10 ns     300 / 10 ps          120.9 / 81.3 / 70.8 ps
 ============  =======  ========  ===================  ==========================
 
-The mean insertion at SS and FF is the clock report of the final layout (the
-mean over all registers), and at TT the midpoint of the model's clock tree
-paths. The models carry the earliest and latest arrival as
-``min_clock_tree_path`` and ``max_clock_tree_path``. The clock report times the
-clock pin behind a BUFx4, as sign-off does, while the models count no driver,
-so their clock tree paths read about 25 ps less at SS.
+The mean insertion at SS and FF is the clock report of the final layout of
+run r03 (the mean over all registers), and at TT the midpoint of the rising
+clock tree paths in the TT model. The models carry the earliest and latest
+arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``. The clock
+report times the clock pin behind a BUFx4, as sign-off does, while the models
+count no driver, so their midpoints read 5 ps (``core_clk``) and 12 ps
+(``ring_clk``) less at SS.
 
 Resets
 ------
@@ -193,16 +196,16 @@ and ``test_mode`` high, in from ``scan_in[n]`` and out at ``scan_out[n]``.
 ==========  ============  ====================
 chains      clock         length (flip-flops)
 ==========  ============  ====================
-0 to 13     ``core_clk``  (r03)
-14 and 15   ``ring_clk``  (r03)
+0 to 13     ``core_clk``  771 or 772
+14 and 15   ``ring_clk``  185
 ==========  ============  ====================
 
 Every scan flip-flop passes on its inverted output, so a chain of odd length
 delivers its input inverted. No chain mixes clocks or ends on the first stage
-of a synchronizer. The chain report of the layout
-(``reports/scan_chains.txt`` in the build) gives each chain's clock, length,
-parity and its first and last flip-flop, and the order of every chain follows
-from the netlist.
+of a synchronizer. The order file ``views/ppe_scan_order.txt`` lists the
+flip-flops of every chain in order from ``scan_in`` to ``scan_out``, and the
+chain report of the layout (``reports/scan_chains.txt`` in the build) gives
+each chain's clock, length, parity and its first and last flip-flop.
 
 Power
 -----
@@ -214,30 +217,35 @@ specification's figures: 4 mW for CAP, ACC and each WORK macro, and 7 mW for
 SPEC, 31 mW in all, in every run.
 
 ==========  ================  =============  ===============  =======  ===========
-run         bench window      standard       pass-through     macros   block
-            (ns)              cells (mW)     (mW)             (mW)     (mW)
+run         activity window   standard       pass-through     macros   block
+            (us)              cells (mW)     (mW)             (mW)     (mW)
 ==========  ================  =============  ===============  =======  ===========
-workload    (r03)             (r03)          (r03)            31       (r03)
-idle        (r03)             (r03)          (r03)            31       (r03)
-quarter     (r03)             (r03)          (r03)            31       (r03)
+workload    1.0 to 72.3       13.76          5.07             31       49.8
+idle        2.0 to 21.0       1.64           4.08             31       36.7
+quarter     78.7 to 343.5     4.96           5.06             31       41.0
 ==========  ================  =============  ===============  =======  ===========
 
-The bench windows are those of the bench's ``FIGURE`` lines
-(``load_start_ns`` to ``load_end_ns``, ``idle_start_ns`` to ``idle_end_ns``,
-``quarter_start_ns`` to ``quarter_end_ns``). The activity of the full load and
-of quarter duty is recorded over the whole run, from the first rise of
-``cap_ready`` to ``done``, and that of idle from 2.0 to 21.0 us, inside the
-bench's idle period. ``make power`` prints these figures and writes them to
-``reports/power.json`` in the build. For standard cells alone, idle stays
-within 15% and quarter duty within 38% of the full load.
+The three runs are the bench's ``workload``, ``idle`` and ``quarter`` tests.
+The activity of the full load and of quarter duty is recorded over the whole
+run, from the first rise of ``cap_ready`` to ``done``, and that of idle from
+2.0 to 21.0 us, inside the bench's idle period (``idle_start_ns`` to
+``idle_end_ns`` of its ``FIGURE`` lines). ``make power`` prints these figures
+and writes them to ``reports/power.json`` in the build. The figures are those
+of run r03. For standard cells alone, idle is 11.9% and quarter duty 36.1% of
+the full load, against limits of 15% and 38%.
+
+The sign-off's own power check gives 80.2 mW over the workload's steady phase
+(5.6 to 70.2 us) at TT, because it takes the macros' power from their
+Liberty models (61.5 mW) rather than from the specification's figures. The
+drop figures under Supplies rest on that higher macro power.
 
 Assumptions
 -----------
 
 - The macros have typical Liberty views only. They are timed with a 10% derate
   at every corner, and every figure that rests on them is an estimate.
-- The macros' power is the specification's figure per macro, not an analysis
-  of their activity.
+- In the power table the macros' power is the specification's figure per
+  macro, not an analysis of their activity. The drop uses their Liberty power.
 - The chip provides the M8 grid described under Supplies, and the block's drop
   share holds only with it.
 - The chip's drivers and loads at the ports are no weaker than a BUFx4 and no

@@ -45,3 +45,12 @@ macros, in um2.
      - 0
      - 13,642 (cells 10,051)
      - ``r02_first_full_pass.rst``
+   * - r03, clean checkout
+     - routed, full sign-off
+     - +42.1 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0
+     - 13,727 (cells 10,136)
+     - ``r03_closure.rst``
