@@ -5,8 +5,8 @@ Integration notes
 1.0 GHz on ``core_clk`` and 100 MHz on ``ring_clk``. We hand it over as the GDS,
 a LEF abstract, Liberty models at SS, TT and FF, the SDC of both modes, the
 gate-level netlist and the SPEF. ``make views`` writes all of them into the
-build, and ``make views-commit`` copies the LEF, the Liberty files and the SDC
-into ``views/`` in the repository. The netlist, GDS and SPEF stay in the build,
+build, and ``make views-commit`` copies the LEF, the Liberty files, the SDC
+and the scan order into ``views/`` in the repository. The netlist, GDS and SPEF stay in the build,
 and the release record gives their size and SHA-256.
 
 These notes cover what the chip must provide and what it can rely on. The
@@ -17,24 +17,27 @@ specification.
 Hand-off views
 --------------
 
-==========================  ===========================================================
-file                        content
-==========================  ===========================================================
-``views/ppe.lef``           abstract: size, pins, and every layer from M1 to M7 blocked
-                            over the whole die
-``views/ppe_SS.lib``        timing model at SS (0.63 V, 100 C)
-``views/ppe_TT.lib``        timing model at TT
-``views/ppe_FF.lib``        timing model at FF
-``views/ppe_func.sdc``      functional constraints as the layout resolves them
-``views/ppe_shift.sdc``     scan shift constraints as the layout resolves them
-==========================  ===========================================================
+==============================  ===========================================================
+file                            content
+==============================  ===========================================================
+``views/ppe.lef``               abstract: size, pins, and every layer from M1 to M7 blocked
+                                over the whole die
+``views/ppe_SS.lib``            timing model at SS (0.63 V, 100 C)
+``views/ppe_TT.lib``            timing model at TT
+``views/ppe_FF.lib``            timing model at FF
+``views/ppe_func.sdc``          functional constraints as the layout resolves them
+``views/ppe_shift.sdc``         scan shift constraints as the layout resolves them
+``views/ppe_scan_order.txt``    every scan chain's flip-flops in order, from ``scan_in``
+                                to ``scan_out``
+==============================  ===========================================================
 
 Each model is written in a session with that corner alone, from the
 functional SDC without driving cells, so no driver delay is counted into its
 arcs. Its setup and hold constraints already hold the block's 5% derates, while
 its clock-to-output arcs do not, so the chip's own derates must be applied to
-the model's delays as to any cell's. On ``pt_out_valid`` at SS the model gives
-377.9 ps where the block's own timing with the 1.05 late derate gives 397.0 ps.
+the model's delays as to any cell's. On ``pt_out_valid`` at SS the model of run r03
+gives 387.1 to 406.0 ps from the clock pin, within the 450 ps that the block's
+port budget allows.
 
 In both SDC files the port delays refer to the register whose clock arrival
 is nearest the mean (``-reference_pin``), and the ports have the BUFx4 driver
@@ -46,19 +49,19 @@ Pins
 Signal pins sit on M5 at the north and south edges and on M6 at the west and
 east edges. The LEF gives the box of every pin.
 
-=====  =====  ==========================================================
-edge   layer  pins
-=====  =====  ==========================================================
-west   M6     ``pt_in_data[511:0]``, ``pt_in_valid``
-east   M6     ``pt_out_data[511:0]``, ``pt_out_valid``
-south  M5     ``cap_valid``, ``cap_data[63:0]``, ``cap_ready``,
-              ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
-              ``scan_in[15:0]``, ``scan_out[15:0]``
-north  M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
-              ``ring_in_data[47:0]``, ``ring_in_id[5:0]``,
-              ``ring_out_valid``, ``ring_out_data[47:0]``, ``done``
-supply M7     ``VDD``, ``VSS`` (see Supplies)
-=====  =====  ==========================================================
+======  =====  ==========================================================
+edge    layer  pins
+======  =====  ==========================================================
+west    M6     ``pt_in_data[511:0]``, ``pt_in_valid``
+east    M6     ``pt_out_data[511:0]``, ``pt_out_valid``
+south   M5     ``cap_valid``, ``cap_data[63:0]``, ``cap_ready``,
+               ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+               ``scan_in[15:0]``, ``scan_out[15:0]``
+north   M5     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+               ``ring_in_data[47:0]``, ``ring_in_id[5:0]``,
+               ``ring_out_valid``, ``ring_out_data[47:0]``, ``done``
+supply  M7     ``VDD``, ``VSS`` (see Supplies)
+======  =====  ==========================================================
 
 The pass-through pins spread over the whole height of the west and east
 edges. Bit ``i`` of ``pt_in_data`` and bit ``i`` of ``pt_out_data`` are at the
@@ -235,9 +238,10 @@ of run r03. For standard cells alone, idle is 11.9% and quarter duty 36.1% of
 the full load, against limits of 15% and 38%.
 
 The sign-off's own power check gives 80.2 mW over the workload's steady phase
-(5.6 to 70.2 us) at TT, because it takes the macros' power from their
-Liberty models (61.5 mW) rather than from the specification's figures. The
-drop figures under Supplies rest on that higher macro power.
+(5.6 to 70.2 us) at TT in run r03. It counts 61.5 mW for the macros, from
+their Liberty models together with the specification's figures, where the
+table above counts 31 mW. The drop figures under Supplies rest on the higher
+figure.
 
 Assumptions
 -----------
@@ -245,7 +249,8 @@ Assumptions
 - The macros have typical Liberty views only. They are timed with a 10% derate
   at every corner, and every figure that rests on them is an estimate.
 - In the power table the macros' power is the specification's figure per
-  macro, not an analysis of their activity. The drop uses their Liberty power.
+  macro, not an analysis of their activity. The drop uses the sign-off's
+  higher macro power.
 - The chip provides the M8 grid described under Supplies, and the block's drop
   share holds only with it.
 - The chip's drivers and loads at the ports are no weaker than a BUFx4 and no

@@ -35,22 +35,23 @@ A chip places its M8 rows to suit itself, so up to 40 um of core at the
 south and north edges can hang from a single row. In r02 the drop was 2.65%
 only with the rows at the offsets that the integration notes assumed. We
 swept the rows of each net across their 40 um pitch in 2.5 um steps, with the
-solver and the cell currents of the sign-off run, on the r02 grid and on the
-new one:
+sign-off's solver script and the cell currents of its workload run on the new
+layout, over two layouts of the current RTL and outline: one with the r02 grid
+and one with the new grid.
 
-==============  ==============  ==============  ==============  ==============
-rows above the  r02 grid, VDD   r02 grid, VSS   r03 grid, VDD   r03 grid, VSS
+================  ==============  ==============  ==============  ==============
+rows above the    r02 grid, VDD   r02 grid, VSS   r03 grid, VDD   r03 grid, VSS
 south edge (um)
-==============  ==============  ==============  ==============  ==============
-0.0             5.51%           4.68%           2.18%           1.92%
-2.5             3.52%           3.33%           1.38%           1.30%
-7.5             2.54%           2.37%           0.90%           0.85%
-12.5            1.71%           1.82%           0.57%           0.68%
-22.5            1.91%           1.93%           0.61%           0.70%
-30.0            2.41%           2.65%           0.79%           1.05%
-32.5            4.73%           4.58%           2.09%           2.27%
-37.5            4.80%           3.98%           1.82%           1.68%
-==============  ==============  ==============  ==============  ==============
+================  ==============  ==============  ==============  ==============
+0.0               5.51%           4.68%           2.18%           1.92%
+2.5               3.52%           3.33%           1.38%           1.30%
+7.5               2.54%           2.37%           0.90%           0.85%
+12.5              1.71%           1.82%           0.57%           0.68%
+22.5              1.91%           1.93%           0.61%           0.70%
+30.0              2.41%           2.65%           0.79%           1.05%
+32.5              4.73%           4.58%           2.09%           2.27%
+37.5              4.80%           3.98%           1.82%           1.68%
+================  ==============  ==============  ==============  ==============
 
 The drop map put the worst points at the WORK macros on the east edge and in
 the cells of the south-east and north-east corners, along the M7 straps that
