@@ -77,15 +77,21 @@ offsets::
 
 The finer sweep found the worst drop with the VDD rows at 1.4 um, where the
 first row falls just below the ends of the straps and the next is 41.4 um up,
-and with the VSS rows at 5.0 um. The recorded run uses those rows.
+and with the VSS rows at 5.0 um. The recorded run uses those rows, and its VDD
+figure, 2.30%, is the block's worst.
 
 Two rows of the sweep are left out of the table. With the rows at 5.0 um and
 at 17.5 um our sweep gave 2.06% to 3.47%, against 0.6% with the rows 0.25 um
-to either side. Each feed point is a square of the strap's width, and with
-these squares 0.1 um taller the same points gave 1.08% at 5.0 um and 0.61% at
-17.5 um, so we take these figures for feed points that the solver failed to
-join to the strap. Sign-off itself gave 1.08% for the VSS rows at 5.0 um in
-the recorded run.
+to either side. Sign-off's own runs at those rows gave 0.608% on VDD and
+0.694% on VSS at 17.5 um (``make drop-offsets DROP_OFFSETS="17.5 37.5"``) and
+1.08% on VSS at 5.0 um (the recorded run), so the fault lies in how our sweep
+script placed those feed points, not in the grid. VSS's worst is therefore
+2.27% with its rows at 32.5 um, and after this run the configuration's VSS
+rows moved there::
+
+     VDD rows  VSS rows   VDD drop  VSS drop
+         17.5      37.5     0.608%    1.681%
+         37.5      17.5     1.819%    0.694%
 
 Sign-off
 --------
@@ -213,8 +219,8 @@ Not run or not checked
 
 - Signoff's frozen check has nothing to judge, because the configuration
   freezes no layer; the outline is held by the floorplan check.
-- The drop solver's figures at rows of 5.0 and 17.5 um are left out as
-  described above.
+- The sweep's figures at rows of 5.0 and 17.5 um are left out as described
+  above; sign-off's runs at those rows replace them.
 - The GDS, the netlist and the SPEF are built, not committed. The netlist
   (``views/ppe.v``) has 8,469,796 bytes, SHA-256 ``9985beab062b6f5c...``, the
   same as in the working build. The GDS (105,286,958 bytes) differs from the

@@ -6,7 +6,7 @@ import re
 
 # The chip's M8 straps of each net are 40 um apart at any offset. The default offsets gave the worst drop.
 PITCH = 40.0
-OFFSETS = {"VDD": 1.4, "VSS": 5.0}
+OFFSETS = {"VDD": 1.4, "VSS": 32.5}
 
 
 def m7_straps(path):

@@ -43,7 +43,7 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # Written by scripts/feed_points.py from the final layout: the crossings of the
 # chip's M8 straps, 40 um apart for each net, with our M7 supply straps. The rows
-# sit where the drop was worst over the pitch: VDD 1.4 um and VSS 5.0 um above
+# sit where the drop was worst over the pitch: VDD 1.4 um and VSS 32.5 um above
 # the south edge, plus multiples of 40 um.
 sources.VDD = [
   ["M7", 4.624, 41.400], ["M7", 4.624, 81.400], ["M7", 4.624, 121.400], ["M7", 4.624, 161.400],
@@ -78,44 +78,36 @@ sources.VDD = [
   ["M7", 125.584, 41.400], ["M7", 125.584, 81.400], ["M7", 125.584, 121.400], ["M7", 125.584, 161.400],
 ]
 sources.VSS = [
-  ["M7", 3.536, 5.000], ["M7", 3.536, 45.000], ["M7", 3.536, 85.000], ["M7", 3.536, 125.000],
-  ["M7", 3.536, 165.000], ["M7", 5.712, 5.000], ["M7", 5.712, 45.000], ["M7", 5.712, 85.000],
-  ["M7", 5.712, 125.000], ["M7", 5.712, 165.000], ["M7", 7.888, 5.000], ["M7", 7.888, 45.000],
-  ["M7", 7.888, 85.000], ["M7", 7.888, 125.000], ["M7", 7.888, 165.000], ["M7", 10.064, 5.000],
-  ["M7", 10.064, 45.000], ["M7", 10.064, 85.000], ["M7", 10.064, 125.000], ["M7", 10.064, 165.000],
-  ["M7", 12.176, 5.000], ["M7", 12.176, 45.000], ["M7", 12.176, 85.000], ["M7", 12.176, 125.000],
-  ["M7", 12.176, 165.000], ["M7", 14.352, 5.000], ["M7", 14.352, 45.000], ["M7", 14.352, 85.000],
-  ["M7", 14.352, 125.000], ["M7", 14.352, 165.000], ["M7", 16.528, 5.000], ["M7", 16.528, 45.000],
-  ["M7", 16.528, 85.000], ["M7", 16.528, 125.000], ["M7", 16.528, 165.000], ["M7", 18.704, 5.000],
-  ["M7", 18.704, 45.000], ["M7", 18.704, 85.000], ["M7", 18.704, 125.000], ["M7", 18.704, 165.000],
-  ["M7", 20.816, 5.000], ["M7", 20.816, 45.000], ["M7", 20.816, 85.000], ["M7", 20.816, 125.000],
-  ["M7", 20.816, 165.000], ["M7", 29.456, 5.000], ["M7", 29.456, 45.000], ["M7", 29.456, 85.000],
-  ["M7", 29.456, 125.000], ["M7", 29.456, 165.000], ["M7", 38.096, 5.000], ["M7", 38.096, 45.000],
-  ["M7", 38.096, 85.000], ["M7", 38.096, 125.000], ["M7", 38.096, 165.000], ["M7", 46.736, 5.000],
-  ["M7", 46.736, 45.000], ["M7", 46.736, 85.000], ["M7", 46.736, 125.000], ["M7", 46.736, 165.000],
-  ["M7", 55.376, 5.000], ["M7", 55.376, 45.000], ["M7", 55.376, 85.000], ["M7", 55.376, 125.000],
-  ["M7", 55.376, 165.000], ["M7", 64.016, 5.000], ["M7", 64.016, 45.000], ["M7", 64.016, 85.000],
-  ["M7", 64.016, 125.000], ["M7", 64.016, 165.000], ["M7", 72.656, 5.000], ["M7", 72.656, 45.000],
-  ["M7", 72.656, 85.000], ["M7", 72.656, 125.000], ["M7", 72.656, 165.000], ["M7", 81.296, 5.000],
-  ["M7", 81.296, 45.000], ["M7", 81.296, 85.000], ["M7", 81.296, 125.000], ["M7", 81.296, 165.000],
-  ["M7", 89.936, 5.000], ["M7", 89.936, 45.000], ["M7", 89.936, 85.000], ["M7", 89.936, 125.000],
-  ["M7", 89.936, 165.000], ["M7", 98.576, 5.000], ["M7", 98.576, 45.000], ["M7", 98.576, 85.000],
-  ["M7", 98.576, 125.000], ["M7", 98.576, 165.000], ["M7", 100.752, 5.000], ["M7", 100.752, 45.000],
-  ["M7", 100.752, 85.000], ["M7", 100.752, 125.000], ["M7", 100.752, 165.000], ["M7", 102.928, 5.000],
-  ["M7", 102.928, 45.000], ["M7", 102.928, 85.000], ["M7", 102.928, 125.000], ["M7", 102.928, 165.000],
-  ["M7", 105.104, 5.000], ["M7", 105.104, 45.000], ["M7", 105.104, 85.000], ["M7", 105.104, 125.000],
-  ["M7", 105.104, 165.000], ["M7", 107.216, 5.000], ["M7", 107.216, 45.000], ["M7", 107.216, 85.000],
-  ["M7", 107.216, 125.000], ["M7", 107.216, 165.000], ["M7", 109.392, 5.000], ["M7", 109.392, 45.000],
-  ["M7", 109.392, 85.000], ["M7", 109.392, 125.000], ["M7", 109.392, 165.000], ["M7", 111.568, 5.000],
-  ["M7", 111.568, 45.000], ["M7", 111.568, 85.000], ["M7", 111.568, 125.000], ["M7", 111.568, 165.000],
-  ["M7", 113.744, 5.000], ["M7", 113.744, 45.000], ["M7", 113.744, 85.000], ["M7", 113.744, 125.000],
-  ["M7", 113.744, 165.000], ["M7", 115.856, 5.000], ["M7", 115.856, 45.000], ["M7", 115.856, 85.000],
-  ["M7", 115.856, 125.000], ["M7", 115.856, 165.000], ["M7", 118.032, 5.000], ["M7", 118.032, 45.000],
-  ["M7", 118.032, 85.000], ["M7", 118.032, 125.000], ["M7", 118.032, 165.000], ["M7", 120.208, 5.000],
-  ["M7", 120.208, 45.000], ["M7", 120.208, 85.000], ["M7", 120.208, 125.000], ["M7", 120.208, 165.000],
-  ["M7", 122.384, 5.000], ["M7", 122.384, 45.000], ["M7", 122.384, 85.000], ["M7", 122.384, 125.000],
-  ["M7", 122.384, 165.000], ["M7", 124.496, 5.000], ["M7", 124.496, 45.000], ["M7", 124.496, 85.000],
-  ["M7", 124.496, 125.000], ["M7", 124.496, 165.000],
+  ["M7", 3.536, 32.500], ["M7", 3.536, 72.500], ["M7", 3.536, 112.500], ["M7", 3.536, 152.500],
+  ["M7", 5.712, 32.500], ["M7", 5.712, 72.500], ["M7", 5.712, 112.500], ["M7", 5.712, 152.500],
+  ["M7", 7.888, 32.500], ["M7", 7.888, 72.500], ["M7", 7.888, 112.500], ["M7", 7.888, 152.500],
+  ["M7", 10.064, 32.500], ["M7", 10.064, 72.500], ["M7", 10.064, 112.500], ["M7", 10.064, 152.500],
+  ["M7", 12.176, 32.500], ["M7", 12.176, 72.500], ["M7", 12.176, 112.500], ["M7", 12.176, 152.500],
+  ["M7", 14.352, 32.500], ["M7", 14.352, 72.500], ["M7", 14.352, 112.500], ["M7", 14.352, 152.500],
+  ["M7", 16.528, 32.500], ["M7", 16.528, 72.500], ["M7", 16.528, 112.500], ["M7", 16.528, 152.500],
+  ["M7", 18.704, 32.500], ["M7", 18.704, 72.500], ["M7", 18.704, 112.500], ["M7", 18.704, 152.500],
+  ["M7", 20.816, 32.500], ["M7", 20.816, 72.500], ["M7", 20.816, 112.500], ["M7", 20.816, 152.500],
+  ["M7", 29.456, 32.500], ["M7", 29.456, 72.500], ["M7", 29.456, 112.500], ["M7", 29.456, 152.500],
+  ["M7", 38.096, 32.500], ["M7", 38.096, 72.500], ["M7", 38.096, 112.500], ["M7", 38.096, 152.500],
+  ["M7", 46.736, 32.500], ["M7", 46.736, 72.500], ["M7", 46.736, 112.500], ["M7", 46.736, 152.500],
+  ["M7", 55.376, 32.500], ["M7", 55.376, 72.500], ["M7", 55.376, 112.500], ["M7", 55.376, 152.500],
+  ["M7", 64.016, 32.500], ["M7", 64.016, 72.500], ["M7", 64.016, 112.500], ["M7", 64.016, 152.500],
+  ["M7", 72.656, 32.500], ["M7", 72.656, 72.500], ["M7", 72.656, 112.500], ["M7", 72.656, 152.500],
+  ["M7", 81.296, 32.500], ["M7", 81.296, 72.500], ["M7", 81.296, 112.500], ["M7", 81.296, 152.500],
+  ["M7", 89.936, 32.500], ["M7", 89.936, 72.500], ["M7", 89.936, 112.500], ["M7", 89.936, 152.500],
+  ["M7", 98.576, 32.500], ["M7", 98.576, 72.500], ["M7", 98.576, 112.500], ["M7", 98.576, 152.500],
+  ["M7", 100.752, 32.500], ["M7", 100.752, 72.500], ["M7", 100.752, 112.500], ["M7", 100.752, 152.500],
+  ["M7", 102.928, 32.500], ["M7", 102.928, 72.500], ["M7", 102.928, 112.500], ["M7", 102.928, 152.500],
+  ["M7", 105.104, 32.500], ["M7", 105.104, 72.500], ["M7", 105.104, 112.500], ["M7", 105.104, 152.500],
+  ["M7", 107.216, 32.500], ["M7", 107.216, 72.500], ["M7", 107.216, 112.500], ["M7", 107.216, 152.500],
+  ["M7", 109.392, 32.500], ["M7", 109.392, 72.500], ["M7", 109.392, 112.500], ["M7", 109.392, 152.500],
+  ["M7", 111.568, 32.500], ["M7", 111.568, 72.500], ["M7", 111.568, 112.500], ["M7", 111.568, 152.500],
+  ["M7", 113.744, 32.500], ["M7", 113.744, 72.500], ["M7", 113.744, 112.500], ["M7", 113.744, 152.500],
+  ["M7", 115.856, 32.500], ["M7", 115.856, 72.500], ["M7", 115.856, 112.500], ["M7", 115.856, 152.500],
+  ["M7", 118.032, 32.500], ["M7", 118.032, 72.500], ["M7", 118.032, 112.500], ["M7", 118.032, 152.500],
+  ["M7", 120.208, 32.500], ["M7", 120.208, 72.500], ["M7", 120.208, 112.500], ["M7", 120.208, 152.500],
+  ["M7", 122.384, 32.500], ["M7", 122.384, 72.500], ["M7", 122.384, 112.500], ["M7", 122.384, 152.500],
+  ["M7", 124.496, 32.500], ["M7", 124.496, 72.500], ["M7", 124.496, 112.500], ["M7", 124.496, 152.500],
 ]
 
 [[timing.port]]
