@@ -54,3 +54,12 @@ macros, in um2.
      - 0
      - 13,727 (cells 10,136)
      - ``r03_closure.rst``
+   * - release 1.0, clean checkout
+     - routed, full sign-off with the release bars
+     - +42.1 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0
+     - 13,727 (cells 10,136)
+     - ``release_1.0.rst``
