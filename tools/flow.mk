@@ -188,3 +188,39 @@ shares: $(SHARES_NETLIST)
 power: $(POWER_DEF)
 	env BUILD=$(BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py --def $(POWER_DEF) \
 	  --bench $(POWER_BENCH) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+# ECO 1
+# Run with BUILD set to the ECO's folder and BASE_BUILD to the routed 1.0 layout. The plan compares
+# the 1.0 netlist with the synthesized netlist of the changed RTL, and the ECO script applies it to the
+# 1.0 database. The final stage and the views then run on the result as they do for 1.0.
+BASE_BUILD ?= build/ppe
+
+eco1_plan_inputs = $(BASE_BUILD)/6_final.v $(BUILD)/1_synth.v scripts/eco_cones.py scripts/liberty_cells.py
+eco1_plan_words = $(LIBERTY)
+
+$(BUILD)/eco1_plan.tcl: $(BUILD)/stamps/eco1_plan
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/eco_cones.py --old $(BASE_BUILD)/6_final.v --new $(BUILD)/1_synth.v --liberty $(LIBERTY) \
+	  --plan $(BUILD)/eco1_plan.json --tcl $@ > $(BUILD)/logs/6_eco1_plan.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_eco1_plan.log; exit 1; }
+	@tail -n 1 $(BUILD)/logs/6_eco1_plan.log
+
+eco1_inputs = $(BASE_BUILD)/6_final.odb $(BUILD)/eco1_plan.tcl eco/eco1/eco.tcl $(late_inputs)
+eco1_words = $(layout_tool)
+
+$(BUILD)/6_eco1.odb: $(BUILD)/stamps/eco1
+	env ECO_START=$(BASE_BUILD)/6_final.odb ECO_PLAN=$(BUILD)/eco1_plan.tcl FLOW=$(FLOW) \
+	  $(ROUTER) eco/eco1/eco.tcl > $(BUILD)/logs/6_eco1.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_eco1.log; exit 1; }
+
+final_spef_inputs = $(BUILD)/6_final.odb $(FLOW)/extract.tcl $(FLOW)/helpers.tcl
+final_spef_words = $(layout_tool)
+
+$(BUILD)/6_final.spef: $(BUILD)/stamps/final_spef
+	env LAYOUT_STEP=6_final $(ROUTER) $(FLOW)/extract.tcl > $(BUILD)/logs/6_final_extract.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/logs/6_final_extract.log; exit 1; }
+
+.PHONY: eco1-layout
+eco1-layout: $(BUILD)/6_eco1.odb
+	cmp -s $(BUILD)/6_eco1.odb $(BUILD)/6_eco.odb || cp $(BUILD)/6_eco1.odb $(BUILD)/6_eco.odb
+	$(MAKE) final views $(BUILD)/6_final.spef BUILD=$(BUILD) -o $(BUILD)/6_eco.odb
