@@ -66,18 +66,24 @@ mutant-proofs:
 	FORMAL_BUILD=$(FORMAL_BUILD) bash tests/mutants/reset_term.sh
 
 # SIGN-OFF
-# Rebuilds the layout from the sources, runs the sign-off command and then the
-# project's own checks on the routed design. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and the release target runs the release bars.
+# Rebuilds the 1.0 layout and the ECO from the sources, runs the sign-off command on both and the
+# project's own checks on both layouts beside it. SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# and the release target runs the release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks release
-signoff: layout
-	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+signoff: layout eco1
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) own-checks eco1-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	status=0; \
+	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ppe_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	if wait $$checks; then echo "own checks: PASS"; else echo "own checks: FAIL ($(BUILD)/logs/own_checks.log)"; status=1; fi; \
+	grep -h '^\(PASS\|FAIL\)' $(BUILD)/logs/own_checks.log; \
+	exit $$status
 
-release: layout
-	signoff run signoff/ppe.toml --release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 own-checks: layout
 	python3 scripts/check_floorplan.py --chains $(BUILD)
@@ -120,3 +126,41 @@ views-commit: views
 view-checks: $(VIEWS)/ppe.lef $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/check_view_lef.py --lef $(VIEWS)/ppe.lef --def $(BUILD)/6_final.def --gds $(BUILD)/6_final.gds
 	python3 scripts/check_view_timing.py --sdc $(VIEWS)/ppe_func.sdc $(foreach corner,SS TT FF,$(VIEWS)/ppe_$(corner).lib)
+
+# ECO 1
+# The change of release 1.1 is made on the routed 1.0 database. Its RTL and bench changes are patches
+# in eco/eco1, applied to a copy of the sources under ECO1_BUILD/src, whose design.json points at the
+# patched copies.
+ECO1_BUILD ?= build/ppe_eco1
+ECO1_SRC = $(ECO1_BUILD)/src
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+
+# The copy is made aside and synchronized by content, so that a run reading it is not disturbed.
+.PHONY: eco1-src
+eco1-src:
+	rm -rf $(ECO1_SRC).next
+	mkdir -p $(ECO1_SRC).next $(ECO1_SRC)
+	cp -r rtl tb design.json $(ECO1_SRC).next/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).next < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO1_SRC) --staged $(ECO1_SRC).next > $(ECO1_SRC).next/design.json
+	rsync -rc --delete $(ECO1_SRC).next/ $(ECO1_SRC)/
+	rm -rf $(ECO1_SRC).next
+
+# The ECO's own RTL list, read from the patched copy once it exists.
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+
+.PHONY: eco1 eco1-checks
+eco1: layout eco1-src
+	$(MAKE) eco1-layout BUILD=$(ECO1_BUILD) BASE_BUILD=$(BUILD) RTL="$(ECO1_RTL)"
+
+# The own checks on the ECO's layout. The planted faults of the four-state simulation check that
+# simulation itself and stay with 1.0.
+eco1-checks: eco1
+	python3 scripts/check_floorplan.py --chains --def $(ECO1_BUILD)/6_final.def \
+	  --floorplan-def $(BUILD)/2_floorplan.def $(ECO1_BUILD)
+	$(MAKE) view-checks BUILD=$(ECO1_BUILD)
+	python3 scripts/scan_shift_sim.py --def $(ECO1_BUILD)/6_final.def $(ECO1_BUILD)
+	$(MAKE) xsim-rtl xsim-netlist shares BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" \
+	  SHARES_NETLIST=$(ECO1_BUILD)/6_final.def
+	$(MAKE) power BUILD=$(ECO1_BUILD) POWER_DEF=$(ECO1_BUILD)/6_final.def \
+	  POWER_SPEF=$(ECO1_BUILD)/6_final.spef POWER_BENCH=$(ECO1_SRC)/tb/ppe_tb.sv

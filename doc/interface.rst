@@ -98,8 +98,9 @@ op    name              handling by this node
 
 Every flit sampled with ``ring_in_valid`` high on ``ring_clk`` edge ``n``
 leaves on ``ring_out_data`` with ``ring_out_valid`` high after edge ``n + 2``,
-in order and one per cycle. A read of an unmapped address returns 0, and a
-write to an unmapped address or a read-only field is ignored. During a ring
+in order and one per cycle. A read of an unmapped address (0x0E and above
+in 1.1, 0x0C and above in 1.0) returns 0, and a write to an unmapped address
+or a read-only field is ignored. During a ring
 reset and until the node is out of reset (the third ``ring_clk`` edge after
 ``ring_rst_n`` rises) flits are dropped and ``ring_out_valid`` is low.
 
@@ -108,7 +109,9 @@ Registers
 
 All registers are 32 bits. Fields not listed read as 0. "lock" is the
 configuration lock, held from an accepted START until the ring has seen the end
-of the run.
+of the run. The map is that of release 1.1; REVISION and ACC_NEXT are new in
+1.1, and every other register behaves as in 1.0. Only a read of ACC_NEXT has a
+side effect, so any other register may be read again or dumped safely.
 
 =======  ============  ======  ==========  =========================================================
 addr     name          access  reset       fields
@@ -125,6 +128,9 @@ addr     name          access  reset       fields
 0x09     ACC_ADDR      RW      0           [6:0] ACC address, [31] READY (read only)
 0x0A     ACC_LO        R       0           [31:0] low half of the last ACC word read out
 0x0B     ACC_HI        R       0           [31:0] high half of the last ACC word read out
+0x0C     REVISION      R       1           [7:0] design revision, 1 (new in 1.1; 0 in 1.0)
+0x0D     ACC_NEXT      R       0           [31:0] ACC_HI; with READY set, the read also starts the
+                                           readout of the next word (new in 1.1)
 =======  ============  ======  ==========  =========================================================
 
 STATUS fields:
@@ -161,6 +167,20 @@ while a readout is pending is refused. A readout pending at a core reset is
 dropped, with READY left at 0, and a new readout may then be started. After a
 ring reset no readout is pending.
 
+A read of ACC_NEXT returns the value of ACC_HI. When READY is 1, the same read
+starts the readout of the next word, at ACC_ADDR[6:0] + 1 modulo 128, exactly
+as a write of that address to ACC_ADDR would: READY clears, ACC_ADDR[6:0] shows
+the new address, and ACC_LO and ACC_HI take the new word when it arrives. When
+READY is 0 the read returns ACC_HI and starts nothing. A write of ACC_ADDR must
+follow READY = 1, since the readout that a stepping read starts stays pending
+for at least three ring cycles.
+
+The host steps through ACC as follows: write ACC_ADDR with the first address,
+then for each word poll READY, read ACC_LO and read ACC_NEXT, or ACC_HI for the
+last word of a group so that nothing is left pending. If the response to an
+ACC_NEXT read is lost, the host reads ACC_ADDR[6:0] and writes it to ACC_ADDR
+again.
+
 Requests that meet
 ------------------
 
@@ -187,6 +207,9 @@ STEP_GAP pacing                                     the gap follows every step b
                                                     transform starts after it
 core reset during a run                             run aborted, ABORTED set, lock released, ``done`` low
 ring reset during a run                             run continues; ``done`` rises at its end
+write of ACC_ADDR while a readout started by        refused, REFUSED set; the stepped word loads
+ACC_NEXT is pending
+read of ACC_NEXT while READY is 0                   returns ACC_HI; no readout starts, REFUSED unchanged
 configuration write in the first ring cycle         accepted
 after ``done`` rises
 START in the first ring cycle after ``done`` rises  accepted
@@ -197,3 +220,8 @@ Figures
 
 The testbench prints ``FIGURE step_cycles N``, the mean step period of the
 sustained workload, and ``FIGURE lanes N``, read from the ID register.
+
+From 1.1 the ``workload`` run also sweeps all 128 ACC words once with each
+readout method and prints ``FIGURE readout_cycles_write N`` (write of ACC_ADDR,
+poll of READY, ACC_LO and ACC_HI) and ``FIGURE readout_cycles_next N`` (poll of
+READY, ACC_LO and ACC_NEXT), each in ring cycles per word.

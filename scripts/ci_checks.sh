@@ -27,6 +27,9 @@ signoff_verdict() {
 
 step "model and script tests" python3 -m pytest tests -q
 step "sign-off lock, design, bench, coverage, mutants" signoff_verdict --only lock,design,bench,coverage,mutants
+step "ECO 1 sources" make eco1-src
+step "ECO 1 sign-off lock, design, bench, coverage, mutants" \
+  signoff run signoff/ppe_eco1.toml --only lock,design,bench,coverage,mutants
 step "flow to placement with equivalence" make ci-flow BUILD="$build"
 step "floorplan and scan targets" python3 scripts/check_floorplan.py --chains "$build"
 step "scan shift through every chain" python3 scripts/scan_shift_sim.py "$build"

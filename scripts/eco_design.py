@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+"""Writes the design description of a patched copy of the sources."""
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", help="design.json of the released design")
+    parser.add_argument("copy", help="folder that will hold the patched rtl/ and tb/")
+    parser.add_argument("--staged", help="folder that holds them now, if not yet moved")
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    # RTL AND BENCH FILES
+    # Only files under rtl/ and tb/ are copied, so tests/ data keeps its path.
+    def moved(path):
+        if path.startswith(("rtl/", "tb/")):
+            staged = os.path.join(args.staged or args.copy, path)
+            if not os.path.isfile(staged):
+                raise SystemExit(f"missing in the copy: {staged}")
+            return os.path.join(args.copy, path)
+        return path
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    print(json.dumps(design, indent=2))
+
+
+if __name__ == "__main__":
+    main()
