@@ -89,8 +89,15 @@ own-checks: layout
 	python3 scripts/check_floorplan.py --chains $(BUILD)
 	$(MAKE) view-checks
 	python3 scripts/scan_shift_sim.py --def $(BUILD)/6_final.def $(BUILD)
-	$(MAKE) xsim shares SHARES_NETLIST=$(BUILD)/6_final.def
+	$(MAKE) xsim gate-idle shares SHARES_NETLIST=$(BUILD)/6_final.def
 	$(MAKE) power POWER_DEF=$(BUILD)/6_final.def POWER_SPEF=$(BUILD)/6_route.spef
+
+# IDLE CLOCK GATES
+# Every engine clock gate must stay closed while the engine is idle after reset, and the loader gate
+# faults that the port-level bench can't see must be reported.
+.PHONY: gate-idle
+gate-idle:
+	env BUILD=$(BUILD) bash tests/gates/run.sh
 
 # DROP AT EACH OFFSET OF THE CHIP'S ROWS
 # The chip may place its M8 rows anywhere across their 40 um pitch. Each offset gets a copy of the
@@ -160,7 +167,20 @@ eco1-checks: eco1
 	  --floorplan-def $(BUILD)/2_floorplan.def $(ECO1_BUILD)
 	$(MAKE) view-checks BUILD=$(ECO1_BUILD)
 	python3 scripts/scan_shift_sim.py --def $(ECO1_BUILD)/6_final.def $(ECO1_BUILD)
-	$(MAKE) xsim-rtl xsim-netlist shares BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" \
+	$(MAKE) xsim-rtl xsim-netlist gate-idle shares BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" \
 	  SHARES_NETLIST=$(ECO1_BUILD)/6_final.def
 	$(MAKE) power BUILD=$(ECO1_BUILD) POWER_DEF=$(ECO1_BUILD)/6_final.def \
 	  POWER_SPEF=$(ECO1_BUILD)/6_final.spef POWER_BENCH=$(ECO1_SRC)/tb/ppe_tb.sv
+
+.PHONY: eco1-views-commit
+eco1-views-commit: eco1
+	mkdir -p views/1.1
+	cp $(addprefix $(ECO1_BUILD)/views/,$(VIEW_FILES)) views/1.1/
+	cp $(ECO1_BUILD)/reports/scan_order.txt views/1.1/ppe_scan_order.txt
+	@echo "netlist $(ECO1_BUILD)/views/ppe.v: $$(stat -c %s $(ECO1_BUILD)/views/ppe.v) bytes," \
+	  "sha256 $$(sha256sum $(ECO1_BUILD)/views/ppe.v | cut -d ' ' -f 1)"
+
+# The cells that the ECO removes are named in the sign-off configuration's frozen table.
+.PHONY: eco1-frozen
+eco1-frozen: eco1
+	python3 scripts/eco_frozen.py $(ECO1_BUILD)/eco1_plan.json --config signoff/ppe_eco1.toml

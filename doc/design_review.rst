@@ -144,6 +144,72 @@ fix.
      - ``pt_first`` (the source leaves reset from 8 cycles before to 40 after
        the old synchronizer's release, in runs and resets) and ``pt_reset``
 
+Review of release 1.1
+---------------------
+
+The change of release 1.1 (a readout that steps the ACC address, and a
+revision register) was reviewed once before design work, from the
+requirements, the 1.0 interface and the change's plan. The plan's first form
+stepped on a read of ACC_HI, enabled by a bit in ACC_ADDR. Each finding below
+is fixed in the change as built. The bench runs are those of the patched bench
+(``eco/eco1/tb.patch``) on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the step on a read of ACC_HI, a repeated or retried read (a
+       response dropped by a node in ring reset, or a register dump of 0x00
+       to 0x0C) starts the next word silently, and every later word shifts
+       by one.
+     - serious
+     - ACC_HI keeps no side effect. The step is a read of its own address,
+       ACC_NEXT, which returns ACC_HI and starts the next word only when READY
+       is 1. ACC_LO is read before it. After a lost response the host reads
+       ACC_ADDR and writes it again.
+     - ``limits`` (ACC_HI read twice and a dump of 0x00 to 0x0C while a word
+       is ready step nothing; a repeated ACC_NEXT read, and the recovery)
+   * - E2
+     - A write of ACC_ADDR right behind a stepping read is refused, because
+       the stepped readout stays pending for at least three ring cycles.
+       REFUSED is set and the stepped word loads instead of the one asked for.
+     - serious
+     - The last word of a group is read with ACC_HI. The interface states that
+       a write of ACC_ADDR must follow READY = 1, and its table of requests
+       that meet has the row.
+     - ``limits`` (a write of ACC_ADDR in the ring cycle after a stepping
+       read: refused, REFUSED set, the stepped word loads)
+   * - E3
+     - The 1.0 bench probes 0x0C as unmapped, so REVISION fails two of its
+       checks.
+     - minor
+     - The unmapped probe moves to 0x0E, 0x0F, 0x3F, 0x7F, 0x80 and 0xFF, and
+       REVISION must read 1 and ignore writes. Every other 1.0 check runs
+       unchanged.
+     - ``limits``, and the other eleven runs
+   * - E4
+     - The 1.0 bench prints no readout figure, and the 1.0 readout costs four
+       ring transactions a word, not three.
+     - minor
+     - The bench sweeps all 128 words with each method in one run and prints
+       the ring cycles per word of each; the ECO's goal is the difference.
+     - ``workload`` (``FIGURE readout_cycles_write`` and
+       ``FIGURE readout_cycles_next``)
+
+Further runs cover the rest of the change: a full sweep with ACC_NEXT that
+wraps from 127 to 0, every word against the model (``limits``), ACC_NEXT with
+READY at 0 (``limits`` and ``core_reset``), a core reset and a ring reset each
+with a stepped readout pending and a readout in the first ring cycle after
+the reset (``core_reset``, ``ring_reset``), and stepped sweeps during runs
+(``races``). With the 1.0 ring node in place of the patched one, five runs
+fail (``workload``, ``limits``, ``core_reset``, ``ring_reset`` and ``races``).
+
 Mutants that the bench does not catch
 -------------------------------------
 
@@ -190,17 +256,19 @@ output, which must come out as a difference.
    * - 12 (all)
      - reset term of the loader gate enable stuck at 1, so the gate never
        closes
-     - open: the proof did not finish
-     - ``tests/mutants/open``, argument below
+     - survives the bench, which sees only the ports; caught by the idle
+       gate check
+     - ``make gate-idle``, argument below
    * - 96 (control)
      - the loader's clock enable ignores the words still in flight, so it
        stays on
-     - open: the proof did not finish
-     - ``tests/mutants/open``
+     - survives the bench; caught by the idle gate check
+     - ``make gate-idle``, argument below
    * - 106 (control)
-     - the loader's first sample is taken on every valid word
-     - open: the proof did not finish
-     - ``tests/mutants/open``
+     - the loader's first sample is loaded on every edge of the loader's
+       gated clock
+     - open: no test reaches it and the proof did not finish
+     - ``tests/mutants/open``, argument below
    * - 90 (control)
      - ``cap_ready`` rises one cycle later after the loader releases CAP
      - changes a port, in a cycle that the specification leaves free
@@ -217,7 +285,21 @@ clears ``block_full``. No register of the host interface holds either signal.
 This is an argument, not a proof.
 
 The loader gate mutants (12, 96 and 106) leave the gate open or the first
-sample loaded more often. With the loader alone as the region, a bounded check
+sample loaded more often. Mutants 12 and 96 keep the phase, sine and rotator
+pipelines behind the loader gate clocking while the engine is idle. Those
+pipelines feed only the loader's sample, which is read only on a valid word,
+and a load restarts them from its first gated edge, so their stale contents
+are flushed before any word uses them. In a side-by-side simulation with the
+RTL over the twelve bench runs and 40 randomly placed ABORTs and core resets,
+which is not kept in the repository, neither mutant changed a port in any
+cycle. Their only effect is idle power, so
+``make gate-idle`` (``tests/gates``) checks every engine clock gate's enable
+inside the design while the engine idles after reset. It passes on the RTL of
+1.0 and 1.1, reports both mutants as planted faults (the loader gate's enable
+is 1 at 93 ns and 94 ns), and runs in the own checks and in CI. Mutant 106
+reloads ``first_q`` on every gated edge, but ``first_q`` is read only on the
+odd word of a pair, whose even partner always comes on the edge before with
+the gate open, so it changes no port and stays open with its reason. With the loader alone as the region, a bounded check
 finds a difference at frame 11, but it needs the loader to be restarted in the
 other direction while its reads are still in flight, which the sequencer never
 does. With the sequencer in the region, correspondence, induction to 14 frames

@@ -27,6 +27,7 @@ signoff_verdict() {
 
 step "model and script tests" python3 -m pytest tests -q
 step "sign-off lock, design, bench, coverage, mutants" signoff_verdict --only lock,design,bench,coverage,mutants
+step "idle clock gates" make gate-idle BUILD="$build"
 step "ECO 1 sources" make eco1-src
 step "ECO 1 sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/ppe_eco1.toml --only lock,design,bench,coverage,mutants

@@ -11,7 +11,37 @@ gds = "build/ppe_eco1/6_final.gds"
 [frozen]
 start = "build/ppe/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the routed 1.0 layout"
+reason = """release 1.1 is a functional ECO on the routed 1.0 layout; the cells under except are
+1.0 logic whose every load moved to the ECO's new logic, so the ECO removed them"""
+# Written by scripts/eco_frozen.py from the ECO plan: the cells that the ECO removed.
+except = [
+  "_069623_", "_069624_", "_069645_", "_081895_", "_081896_", "_081897_",
+  "_081898_", "_081899_", "_081900_", "_081901_", "_081902_", "_081903_",
+  "_081904_", "_081905_", "_081906_", "_081907_", "_081908_", "_081909_",
+  "_081910_", "_081911_", "_081912_", "_081913_", "_081914_", "_081915_",
+  "_082352_", "_082505_", "_082519_", "_082522_", "_082523_", "_082526_",
+  "_082529_", "_082530_", "_082547_", "_082548_", "_082551_", "_082552_",
+  "_082553_", "_082555_", "_082556_", "_082557_", "_082558_", "_082559_",
+  "_082560_", "_082561_", "_082562_", "_082563_", "_082564_", "_082565_",
+  "_082566_", "_082567_", "_082568_", "_082569_", "_082570_", "_082571_",
+  "_082572_", "_082573_", "_082574_", "_082575_", "_082576_", "_082577_",
+  "_082578_", "_082579_", "_082580_", "_082581_", "_082582_", "_082583_",
+  "_082584_", "_082585_", "_082586_", "_082587_", "_082588_", "_082589_",
+  "_083178_", "_083179_", "_083180_", "_083181_", "_083182_", "_083183_",
+  "_083184_", "_083185_", "_083186_", "_083187_", "_083188_", "_083189_",
+  "_083190_", "_083191_", "_083192_", "_083193_", "_083194_", "_083195_",
+  "_083196_", "_083197_", "_083198_", "_083199_", "_083200_", "_083201_",
+  "_083202_", "_083203_", "_083204_", "_083205_", "_083206_", "_083207_",
+  "_083208_", "_083209_", "_083210_", "_083211_", "_083212_", "_083213_",
+  "_083214_", "_083215_", "_083216_", "_083217_", "_083218_", "_083219_",
+  "_083220_", "_083221_", "_083222_", "_083223_", "_083224_", "_083225_",
+  "_083226_", "_083227_", "_083228_", "_083229_", "_083230_", "_083231_",
+  "_083232_", "_083233_", "_083234_", "_083235_", "_083236_", "_083237_",
+  "_093398_", "_093403_", "_093453_", "_093858_", "_095311_", "_095312_",
+  "_095859_", "_095860_", "_096618_", "_096619_", "_096620_", "_096621_",
+  "_096937_", "_096938_", "_096939_", "_096940_", "_102096_", "_102097_",
+  "_102098_", "_102933_", "rebuffer2006", "rebuffer2007",
+]
 
 [[mode]]
 name = "func"
