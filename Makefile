@@ -153,8 +153,10 @@ eco1-src:
 	rsync -rc --delete $(ECO1_SRC).next/ $(ECO1_SRC)/
 	rm -rf $(ECO1_SRC).next
 
-# The ECO's own RTL list, read from the patched copy once it exists.
+# The ECO's own RTL list, read from the patched copy once it exists. Every make in the ECO's folder
+# gets that list and treats the ECO's database as given, so that no 1.0 stage runs there.
 ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
+ECO1_MAKE = $(MAKE) BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" -o $(ECO1_BUILD)/6_eco.odb
 
 .PHONY: eco1 eco1-checks
 eco1: layout eco1-src
@@ -165,12 +167,11 @@ eco1: layout eco1-src
 eco1-checks: eco1
 	python3 scripts/check_floorplan.py --chains --def $(ECO1_BUILD)/6_final.def \
 	  --floorplan-def $(BUILD)/2_floorplan.def $(ECO1_BUILD)
-	$(MAKE) view-checks BUILD=$(ECO1_BUILD)
+	$(ECO1_MAKE) view-checks
 	python3 scripts/scan_shift_sim.py --def $(ECO1_BUILD)/6_final.def $(ECO1_BUILD)
-	$(MAKE) xsim-rtl xsim-netlist gate-idle shares BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" \
-	  SHARES_NETLIST=$(ECO1_BUILD)/6_final.def
-	$(MAKE) power BUILD=$(ECO1_BUILD) POWER_DEF=$(ECO1_BUILD)/6_final.def \
-	  POWER_SPEF=$(ECO1_BUILD)/6_final.spef POWER_BENCH=$(ECO1_SRC)/tb/ppe_tb.sv
+	$(ECO1_MAKE) xsim-rtl xsim-netlist gate-idle shares SHARES_NETLIST=$(ECO1_BUILD)/6_final.def
+	$(ECO1_MAKE) power POWER_DEF=$(ECO1_BUILD)/6_final.def POWER_SPEF=$(ECO1_BUILD)/6_final.spef \
+	  POWER_BENCH=$(ECO1_SRC)/tb/ppe_tb.sv
 
 .PHONY: eco1-views-commit
 eco1-views-commit: eco1

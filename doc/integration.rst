@@ -243,6 +243,40 @@ their Liberty models together with the specification's figures, where the
 table above counts 31 mW. The drop figures under Supplies rest on the higher
 figure.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of 1.0. It adds two
+read-only registers to the ring node, REVISION at 0x0C (reads 1) and ACC_NEXT
+at 0x0D, and changes nothing else that the chip sees: the ports, pins, outline,
+supplies, clock tree and the place of every kept cell are those of 1.0. The
+Conesus-PPE interface (section Registers) gives the 1.1 register map.
+
+Software tells the releases apart by REVISION, which reads 0 in 1.0. With
+ACC_NEXT the host reads ACC as follows:
+
+#. Write ACC_ADDR with the first word's address.
+#. For each word, poll ACC_ADDR until READY is 1, then read ACC_LO, then
+   read ACC_NEXT, which returns ACC_HI and starts the readout of the next
+   address (modulo 128).
+#. Read the last word of a group with ACC_HI instead, so that no readout is
+   left pending, and write ACC_ADDR only after READY is 1.
+
+If the response to an ACC_NEXT read is lost, the host reads ACC_ADDR[6:0] and
+writes it back to ACC_ADDR. With one request outstanding at a time and no other
+ring traffic, a word costs three ring transactions and 12 ring cycles with
+ACC_NEXT, against four transactions and 16 cycles with the 1.0 sequence
+(bench figures of the ``workload`` run).
+
+The 1.1 views stand in ``views/1.1/`` beside those of 1.0, written by
+``make eco1-views-commit``. The LEF and both SDC files are byte for byte those
+of 1.0. The Liberty models are written again from the ECO's layout, so their
+table indexes and values differ slightly from those of 1.0, while the port
+timing they give is the same to the tenth of a picosecond (``pt_out_valid``
+at SS is 387.1 to 406.0 ps in both). The scan order is traced from the ECO's
+database. The ECO adds no flip-flop, so every chain, its length and its order
+are those of 1.0, and only the file's first line differs.
+
 Assumptions
 -----------
 
