@@ -185,3 +185,10 @@ eco1-views-commit: eco1
 .PHONY: eco1-frozen
 eco1-frozen: eco1
 	python3 scripts/eco_frozen.py $(ECO1_BUILD)/eco1_plan.json --config signoff/ppe_eco1.toml
+
+# A picture of the ECO's region with its new cells highlighted, for the run record.
+.PHONY: eco1-image
+eco1-image: eco1
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_BUILD)/6_final.def ECO_PREFIX=eco1_ \
+	  LAYOUT_IMAGE=$(ECO1_BUILD)/reports/6_eco1_cells.png openroad -gui -no_splash scripts/eco_image.tcl \
+	  > $(ECO1_BUILD)/logs/6_eco1_image.log 2>&1 || { tail -n 30 $(ECO1_BUILD)/logs/6_eco1_image.log; exit 1; }

@@ -494,10 +494,12 @@ class Patch:
     def prove_matches(self, nets):
         prover = Prover(self.library)
         pairs = []
+        named = 0
         for net in sorted(nets):
             leaf = self.new_values.leaf_of(net)
             if isinstance(leaf, tuple) and leaf in self.by_leaf:
                 self.proven[net] = self.by_leaf[leaf]
+                named += 1
                 continue
             for match in self.by_word.get(self.new_values.value(net), []):
                 prover.ask(prover.symbol("new", self.new_values, net), prover.symbol("old", self.old_values, match))
@@ -505,7 +507,7 @@ class Patch:
         for (net, match), equal in zip(pairs, prover.run() if pairs else []):
             if equal and net not in self.proven:
                 self.proven[net] = match
-        return len({net for net, _ in pairs}), len(self.proven)
+        return named, len({net for net, _ in pairs}), len(self.proven) - named
 
     def net_for(self, new_net):
         if new_net in self.made:
@@ -700,8 +702,9 @@ def main():
             raise SystemExit(f"output port {pin} changed, which the patch does not handle")
         roots.append(new.instances[name][1]["D" if pin == "next_state" else pin])
     cone = patch.cone(roots)
-    asked, proven = patch.prove_matches(cone)
-    print(f"cone nets with a candidate in the database: {asked}, proved equal: {proven}")
+    named, asked, proven = patch.prove_matches(cone)
+    print(f"new cones: {len(cone)} nets, {named} of them registers, ports or macro pins found by name, "
+          f"{asked} others with a candidate of equal words in the database, {proven} of those proved equal")
     rewired = []
     for key in sorted(changed, key=str):
         name, pin, _ = new_ends[key]

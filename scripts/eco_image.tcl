@@ -1,0 +1,48 @@
+set def $::env(LAYOUT_DEF)
+set image $::env(LAYOUT_IMAGE)
+set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
+read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+foreach vt {L SL R} {
+  read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64} {
+  read_lef [file join $lef_dir $macro.lef]
+}
+read_def $def
+
+# VIEW
+# The cells that the ECO added are highlighted over the cell layer, with the routing and the supply
+# grid left out, in a window around them.
+set block [ord::get_db_block]
+set x1 1e12
+set y1 1e12
+set x2 -1e12
+set y2 -1e12
+set added 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(ECO_PREFIX)* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x1 [expr {min($x1, [$box xMin])}]
+  set y1 [expr {min($y1, [$box yMin])}]
+  set x2 [expr {max($x2, [$box xMax])}]
+  set y2 [expr {max($y2, [$box yMax])}]
+  incr added
+}
+if {$added == 0} {
+  error "no cell named $::env(ECO_PREFIX)*"
+}
+set unit [$block getDbUnitsPerMicron]
+set margin [expr {8.0 * $unit}]
+set area [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+            {expr {$value / double($unit)}}]
+select -type Inst -name $::env(ECO_PREFIX)* -highlight 0
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
+  lappend options [list Layers/$layer false]
+}
+foreach kind {Power Ground Signal Clock} {
+  lappend options [list Nets/$kind false]
+}
+save_image -area $area -width 1000 {*}[concat {*}[lmap option $options {list -display_option $option}]] $image
+puts "wrote $image with $added cells highlighted in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
+exit
