@@ -186,9 +186,18 @@ eco1-views-commit: eco1
 eco1-frozen: eco1
 	python3 scripts/eco_frozen.py $(ECO1_BUILD)/eco1_plan.json --config signoff/ppe_eco1.toml
 
-# A picture of the ECO's region with its new cells highlighted, for the run record.
+# Pictures for the run record: the routed ECO layout, and the ECO's region with its new cells
+# highlighted, each 520 pixels wide in 256 colors.
+RECORD_WIDTH = 520
+
 .PHONY: eco1-image
 eco1-image: eco1
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_BUILD)/6_final.def ECO_PREFIX=eco1_ \
+	env QT_QPA_PLATFORM=offscreen BUILD=$(ECO1_BUILD) LAYOUT_DEF=$(ECO1_BUILD)/6_final.def LAYOUT_WIDTH=$(RECORD_WIDTH) \
+	  LAYOUT_IMAGE=$(ECO1_BUILD)/reports/6_final_record.png openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(ECO1_BUILD)/logs/6_final_record_image.log 2>&1 || { tail -n 30 $(ECO1_BUILD)/logs/6_final_record_image.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO1_BUILD)/6_final.def ECO_PREFIX=eco1_ LAYOUT_WIDTH=$(RECORD_WIDTH) \
 	  LAYOUT_IMAGE=$(ECO1_BUILD)/reports/6_eco1_cells.png openroad -gui -no_splash scripts/eco_image.tcl \
 	  > $(ECO1_BUILD)/logs/6_eco1_image.log 2>&1 || { tail -n 30 $(ECO1_BUILD)/logs/6_eco1_image.log; exit 1; }
+	for image in 6_final_record 6_eco1_cells; do \
+	  convert $(ECO1_BUILD)/reports/$$image.png -colors 256 PNG8:$(ECO1_BUILD)/reports/$$image.png || exit 1; \
+	done

@@ -63,3 +63,12 @@ macros, in um2.
      - 0
      - 13,727 (cells 10,136)
      - ``release_1.0.rst``
+   * - r04, ECO 1 on the routed 1.0 layout, clean checkout
+     - routed, full sign-off of 1.0 and 1.1
+     - +42.1 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0
+     - 13,730 (cells 10,139)
+     - ``r04_eco1.rst``

@@ -21,3 +21,28 @@ ppe,step_cycles_over_bound,-19
 ppe,synth_cells,56757
 ppe,timed_endpoints,47302
 ppe,wire_length_um,419557
+ppe_eco1,bench_idle_end_ns,22024
+ppe_eco1,bench_idle_start_ns,1024
+ppe_eco1,bench_lanes,2
+ppe_eco1,bench_load_end_ns,70213
+ppe_eco1,bench_load_start_ns,5593
+ppe_eco1,bench_quarter_end_ns,335233
+ppe_eco1,bench_quarter_start_ns,83293
+ppe_eco1,bench_readout_cycles_next,12
+ppe_eco1,bench_readout_cycles_write,16
+ppe_eco1,bench_step_cycles,2081
+ppe_eco1,cell_area_um2,10138.9
+ppe_eco1,core_area_um2,23552.8
+ppe_eco1,die_area_um2,24634
+ppe_eco1,excepted_endpoints,1800
+ppe_eco1,exceptions,14
+ppe_eco1,hold_slack_ns,0.005799
+ppe_eco1,max_delays_ns,6
+ppe_eco1,period_ns,1
+ppe_eco1,power_mw,80.1926
+ppe_eco1,readout_cycles_saved,4
+ppe_eco1,setup_slack_ns,0.042148
+ppe_eco1,step_cycles_over_bound,-19
+ppe_eco1,synth_cells,56693
+ppe_eco1,timed_endpoints,47302
+ppe_eco1,wire_length_um,421110

@@ -43,6 +43,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
 foreach kind {Power Ground Signal Clock} {
   lappend options [list Nets/$kind false]
 }
-save_image -area $area -width 1000 {*}[concat {*}[lmap option $options {list -display_option $option}]] $image
+set width 1000
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -area $area -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] $image
 puts "wrote $image with $added cells highlighted in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
 exit
