@@ -72,3 +72,12 @@ macros, in um2.
      - 0
      - 13,730 (cells 10,139)
      - ``r04_eco1.rst``
+   * - release 1.1, clean checkout
+     - routed, full sign-off of 1.0 and 1.1 with the release bars
+     - +42.1 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0
+     - 13,730 (cells 10,139)
+     - ``release_1.1.rst``

@@ -48,9 +48,11 @@ form of the matching took the first database net of equal words, which can be
 a gate whose extra terms hold only in rare cases; it is now proved, with up to
 six candidates a net.
 
-The ECO's goals were set from this plan before the ECO was first run: at most
-376 cells added (twice 188), none moved, at most 1,010 nets routed again
+The ECO's goals come from this plan, which was made before any ECO run: at
+most 376 cells added (twice 188), none moved, at most 1,010 nets routed again
 (twice the 505 nets of the plan), and ACC_NEXT cheaper than the 1.0 readout.
+They were written into the configuration after the trial ECO run described
+below, whose results did not change them.
 
 The layout step
 ---------------
