@@ -143,15 +143,20 @@ ECO1_SRC = $(ECO1_BUILD)/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 
 # The copy is made aside and synchronized by content, so that a run reading it is not disturbed.
+# Arguments: the copy's folder, its patches, and further settings of its design description.
+define patched_copy
+	rm -rf $(1).next
+	mkdir -p $(1).next $(1)
+	cp -r rtl tb design.json $(1).next/
+	for patch in $(2); do patch -s -p1 -d $(1).next < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(1) --staged $(1).next $(3) > $(1).next/design.json
+	rsync -rc --delete $(1).next/ $(1)/
+	rm -rf $(1).next
+endef
+
 .PHONY: eco1-src
 eco1-src:
-	rm -rf $(ECO1_SRC).next
-	mkdir -p $(ECO1_SRC).next $(ECO1_SRC)
-	cp -r rtl tb design.json $(ECO1_SRC).next/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC).next < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO1_SRC) --staged $(ECO1_SRC).next > $(ECO1_SRC).next/design.json
-	rsync -rc --delete $(ECO1_SRC).next/ $(ECO1_SRC)/
-	rm -rf $(ECO1_SRC).next
+	$(call patched_copy,$(ECO1_SRC),$(ECO1_PATCHES))
 
 # The ECO's own RTL list, read from the patched copy once it exists. Every make in the ECO's folder
 # gets that list and treats the ECO's database as given, so that no 1.0 stage runs there.
@@ -172,6 +177,11 @@ eco1-checks: eco1
 	$(ECO1_MAKE) xsim-rtl xsim-netlist gate-idle shares SHARES_NETLIST=$(ECO1_BUILD)/6_final.def
 	$(ECO1_MAKE) power POWER_DEF=$(ECO1_BUILD)/6_final.def POWER_SPEF=$(ECO1_BUILD)/6_final.spef \
 	  POWER_BENCH=$(ECO1_SRC)/tb/ppe_tb.sv
+
+# The own equivalence proof of the ECO's synthesized netlist against the patched RTL.
+.PHONY: eco1-equiv
+eco1-equiv: eco1-src
+	$(ECO1_MAKE) $(ECO1_BUILD)/equiv/synth.pass
 
 .PHONY: eco1-views-commit
 eco1-views-commit: eco1
@@ -201,3 +211,23 @@ eco1-image: eco1
 	for image in 6_final_record 6_eco1_cells; do \
 	  convert $(ECO1_BUILD)/reports/$$image.png -colors 256 PNG8:$(ECO1_BUILD)/reports/$$image.png || exit 1; \
 	done
+
+# SPEED GRADE AT 1.1 GHZ
+# Release 1.1's function with the core clock at 909 ps, implemented anew in the 1.0 outline. Its
+# sources are the 1.1 copy with the grade's own patches, and its flow settings and constraints are
+# its own.
+GRADE_BUILD ?= build/ppe_1100
+GRADE_SRC = $(GRADE_BUILD)/src
+GRADE_SDC = constraints/func_1100.sdc
+GRADE_SETTINGS = flow_1100/settings.tcl
+GRADE_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard flow_1100/*.patch))
+
+.PHONY: grade-src grade
+grade-src:
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),--period core_clk=0.909 --sdc $(GRADE_SDC))
+
+GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS)
+
+grade: grade-src
+	$(GRADE_MAKE) layout $(GRADE_BUILD)/6_final.spef

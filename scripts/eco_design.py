@@ -10,6 +10,9 @@ def main():
     parser.add_argument("design", help="design.json of the released design")
     parser.add_argument("copy", help="folder that will hold the patched rtl/ and tb/")
     parser.add_argument("--staged", help="folder that holds them now, if not yet moved")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in ns")
+    parser.add_argument("--sdc", action="append", help="the flow's constraints, in place of the released ones")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -27,6 +30,16 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+    # CLOCKS AND CONSTRAINTS
+    for setting in args.period:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            raise SystemExit(f"no clock to set with {setting}")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
     print(json.dumps(design, indent=2))
 
 
