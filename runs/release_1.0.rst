@@ -124,3 +124,21 @@ both runs is byte for byte the same):
 
 .. image:: images/r03_routed.png
    :width: 520
+
+Correction
+----------
+
+This section was added after the release, because the paragraph on the
+netlist above says more than sign-off's ``rtl`` check did. Only ``equiv`` is a
+full proof: it proved the final netlist equal to the synthesized one at 564 of
+564 outputs, 11,166 of 11,166 registers' next states and 872 of 872 macro
+inputs. ``rtl`` proved every output, clock, reset and macro input and 8,265 of
+the 11,166 registers' next states, and its note in this run reads "not a full
+proof: 2901 of 34934 compare points rest on 20000 random cycles". Those 2,901
+points are the product registers of the butterflies (330), the rotator (684),
+the phase generator (39) and the two correlators (924 each), and 64 random runs
+of 20,000 cycles found no difference at them. Our own equivalence proof
+(``make equiv``, run in CI) proves the synthesized and placed netlists equal to
+the RTL at every output and macro input with a checked certificate, but it
+leaves the registers free instead of pairing them, so no proof covers the next
+state of those registers one by one.

@@ -148,3 +148,23 @@ The routed layout of release 1.1:
 
 .. image:: images/r04_eco1_routed.png
    :width: 520
+
+Correction
+----------
+
+This section was added after the release, because the paragraph on the
+netlist above says more than sign-off's ``rtl`` check did. Only ``equiv`` is a
+full proof: for both configurations it proved the final netlist equal to the
+synthesized one at 564 of 564 outputs, 11,166 of 11,166 registers' next states
+and 872 of 872 macro inputs. ``rtl`` proved every output, clock, reset and
+macro input, but not every register's next state. Its note in this run reads
+"not a full proof: 2901 of 34934 compare points rest on 20000 random cycles"
+for ``ppe`` (8,265 of 11,166 registers proved) and "2898 of 34934" for
+``ppe_eco1`` (8,268 proved). Those points are the product registers of the
+butterflies, the rotator, the phase generator and the two correlators, and 64
+random runs of 20,000 cycles found no difference at them. Our own equivalence
+proof (``make equiv``, run in CI on 1.0, and on the ECO's synthesized netlist
+by ``make eco1-equiv`` for this correction) proves those netlists equal to the
+RTL at every output and macro input with a checked certificate, but it leaves
+the registers free instead of pairing them, so no proof covers the next state
+of those registers one by one.
