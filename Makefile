@@ -104,12 +104,13 @@ gate-idle:
 # sign-off configuration with its own feed points, and the drop is judged at every one.
 DROP_OFFSETS ?= 2.5 12.5 22.5 32.5
 DROP_DIR ?= $(BUILD)/drop
+DROP_CONFIG ?= signoff/ppe.toml
 
 .PHONY: drop-offsets
 drop-offsets: layout
 	mkdir -p $(DROP_DIR)
 	for offset in $(DROP_OFFSETS); do \
-	  python3 scripts/feed_points.py $(BUILD)/6_final.def --config signoff/ppe.toml --vdd-offset $$offset \
+	  python3 scripts/feed_points.py $(BUILD)/6_final.def --config $(DROP_CONFIG) --vdd-offset $$offset \
 	    --vss-offset $$(awk "BEGIN { print $$offset + 20 }") > $(DROP_DIR)/rows$$offset.toml || exit 1; \
 	  signoff run $(DROP_DIR)/rows$$offset.toml --only power,ir --out $(DROP_DIR)/rows$$offset \
 	    > $(DROP_DIR)/rows$$offset.log 2>&1 & \
@@ -227,7 +228,59 @@ grade-src:
 	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES),--period core_clk=0.909 --sdc $(GRADE_SDC))
 
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')
-GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS)
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL="$(GRADE_RTL)" SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS) \
+             VIEW_MODEL_MODES="func shift"
 
 grade: grade-src
 	$(GRADE_MAKE) layout $(GRADE_BUILD)/6_final.spef
+
+# A routed layout timed with extracted wires under the current constraints: the failing endpoints at
+# each corner, counted by group of logic.
+SLACK_LAYOUT ?= $(BUILD)/6_final
+SLACK_DIR ?= $(BUILD)/slack
+
+.PHONY: endpoint-slack grade-plan grade-slack
+endpoint-slack:
+	mkdir -p $(SLACK_DIR)
+	env LAYOUT_DB=$(SLACK_LAYOUT).odb LAYOUT_SPEF=$(SLACK_LAYOUT).spef SLACK_DIR=$(SLACK_DIR) \
+	  $(ROUTER) scripts/endpoint_slack.tcl > $(SLACK_DIR)/log.txt 2>&1 || { tail -n 30 $(SLACK_DIR)/log.txt; exit 1; }
+	for report in setup_SS hold_SS hold_FF; do \
+	  echo "$$report"; python3 scripts/slack_groups.py $(SLACK_DIR)/$$report.txt || exit 1; \
+	done
+
+# The plan of the grade: the routed 1.1 layout timed at 909 ps.
+grade-plan: eco1 grade-src
+	$(GRADE_MAKE) endpoint-slack SLACK_LAYOUT=$(ECO1_BUILD)/6_final SLACK_DIR=$(GRADE_BUILD)/plan
+
+grade-slack: grade
+	$(GRADE_MAKE) endpoint-slack
+
+# The own checks on the grade's layout, with its utilization bound, its period and macro power in the
+# activity runs, and its clock insertion against 1.1's.
+.PHONY: grade-checks grade-ci-flow grade-equiv grade-drop-offsets grade-views-commit
+grade-checks: grade
+	python3 scripts/check_floorplan.py --chains --utilization-max 0.55 --def $(GRADE_BUILD)/6_final.def $(GRADE_BUILD)
+	$(GRADE_MAKE) view-checks
+	python3 scripts/scan_shift_sim.py --def $(GRADE_BUILD)/6_final.def $(GRADE_BUILD)
+	$(GRADE_MAKE) xsim-rtl xsim-netlist gate-idle shares SHARES_NETLIST=$(GRADE_BUILD)/6_final.def
+
+# CI takes the grade through placement with both equivalence proofs.
+grade-ci-flow: grade-src
+	$(GRADE_MAKE) ci-flow
+
+grade-equiv: grade-src
+	$(GRADE_MAKE) equiv
+
+# The chip's rows of each net at four offsets across their pitch, VSS 20 um above VDD, which covers the
+# worst offsets of 1.0 for both nets.
+GRADE_DROP_OFFSETS = 1.4 12.5 22.5 32.5
+
+grade-drop-offsets: grade
+	$(GRADE_MAKE) drop-offsets DROP_CONFIG=signoff/ppe_1100.toml DROP_OFFSETS="$(GRADE_DROP_OFFSETS)"
+
+grade-views-commit: grade
+	mkdir -p views/1100
+	cp $(addprefix $(GRADE_BUILD)/views/,$(VIEW_FILES) $(foreach corner,SS TT FF,ppe_shift_$(corner).lib)) views/1100/
+	cp $(GRADE_BUILD)/reports/scan_order.txt views/1100/ppe_scan_order.txt
+	@echo "netlist $(GRADE_BUILD)/views/ppe.v: $$(stat -c %s $(GRADE_BUILD)/views/ppe.v) bytes," \
+	  "sha256 $$(sha256sum $(GRADE_BUILD)/views/ppe.v | cut -d ' ' -f 1)"

@@ -249,6 +249,10 @@ for {set index 0} {$index < [llength $order]} {incr index} {
 set_io_pin_constraint -region bottom:* -pin_names {cap_* core_clk core_rst_n scan_* test_mode}
 set_io_pin_constraint -region top:* -pin_names {ring_* done}
 place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -corner_avoidance 2 -min_distance 0.096
+if {$pin_view ne ""} {
+  source [file join [file dirname [info script]] pins.tcl]
+  place_view_pins $pin_view
+}
 
 write_db [file join $build 2_floorplan.odb]
 write_def [file join $build 2_floorplan.def]

@@ -25,9 +25,9 @@ set m6_pitch 4.32
 set m6_offset 1.08
 set m6_pairs [expr {int(($core_height - $m6_offset) / $m6_pitch) + 1}]
 set edge_pairs [expr {int(ceil($chip_row_pitch / $m6_pitch))}]
-foreach {first count width} [list 0 $edge_pairs 0.544 \
+foreach {first count width} [list 0 $edge_pairs $m6_edge_width \
                                $edge_pairs [expr {$m6_pairs - 2 * $edge_pairs}] 0.288 \
-                               [expr {$m6_pairs - $edge_pairs}] $edge_pairs 0.544] {
+                               [expr {$m6_pairs - $edge_pairs}] $edge_pairs $m6_edge_width] {
   add_pdn_stripe -grid core -layer M6 -width $width -spacing 0.096 -pitch $m6_pitch \
     -offset [expr {$m6_offset + $first * $m6_pitch}] -number_of_straps $count -snap_to_grid
 }
@@ -40,14 +40,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch
 # M7 FILL OVER THE MACRO COLUMNS
 # Each macro draws its current through the few M7 straps above it, so the gaps between the regular
 # pairs over a macro take three more pairs. The WORK macros draw the most for their width, and their
-# fill reaches two pitches into the cells beside them, where that current spreads.
+# fill reaches into the cells beside them, where that current spreads.
 set fill_pitch 2.16
 set spread_cells {fakeregfile_128x64}
 set fill_gaps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
-  set reach [expr {[$master getName] in $spread_cells ? 2 * $m7_pitch : 0.0}]
+  set reach [expr {[$master getName] in $spread_cells ? $fill_reach * $m7_pitch : 0.0}]
   set box [$inst getBBox]
   set left [expr {[$box xMin] / double($dbu) - $core_x - $reach}]
   set right [expr {[$box xMax] / double($dbu) - $core_x + $reach}]

@@ -19,7 +19,9 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 # their places from the floorplan.
 set place_density 0.60
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -corner_avoidance 2 -min_distance 0.096
+if {$pin_view eq ""} {
+  place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -corner_avoidance 2 -min_distance 0.096
+}
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
@@ -199,7 +201,9 @@ if {[$block findNet scan_tie_low] ne "NULL"} {
   error "scan_tie_low still has loads"
 }
 
-place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -corner_avoidance 2 -min_distance 0.096
+if {$pin_view eq ""} {
+  place_pins -hor_layers $pin_layer_sides -ver_layers $pin_layer_ends -corner_avoidance 2 -min_distance 0.096
+}
 
 # EARLY REPAIR
 estimate_parasitics -placement

@@ -17,9 +17,14 @@ set narrow_gap 14.0              ;# rows in a narrower gap get no taps
 set tap_distance 25.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
+set pin_view ""                  ;# a released LEF whose pins a drop-in replacement keeps
 set pin_layer_sides M6
 set pin_layer_ends M5
 set signal_layers M2-M7
+
+# POWER GRID
+set m6_edge_width 0.544          ;# M6 straps within one chip row pitch of the south and north edges
+set fill_reach 2                 ;# M7 fill beside the WORK macros, in M7 pitches
 
 # LIBRARIES
 set lib_dir [file join $platform lib NLDM]
@@ -63,3 +68,9 @@ set_wire_rc -clock -layer M5
 
 # CELL CHOICE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+
+# GRADE SETTINGS
+# A speed grade's settings file overrides the values above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

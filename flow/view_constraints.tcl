@@ -7,5 +7,5 @@ set mode $::env(VIEW_MODE)
 # The mode's constraints as the layout resolves them, with the port budgets referred to the
 # registers nearest the mean clock arrival.
 set ::clock_tree_built 1
-read_sdc [file join constraints $mode.sdc]
+read_sdc $::env(VIEW_SDC)
 write_sdc [file join $build views ppe_$mode.sdc]

@@ -1,5 +1,6 @@
 read_db [file join $::env(BUILD) 6_final.odb]
 set process $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views [file join $::env(BUILD) views]
 
 # LIBRARIES
@@ -20,6 +21,7 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
 # TIMING MODEL
 # The SDC has no driving cell on the ports, which would count into every arc of the model.
 set ::clock_tree_built 1
-read_sdc [file join $views model.sdc]
+read_sdc [file join $views model_$mode.sdc]
 read_spef [file join $views ppe_$process.spef]
-write_timing_model -library_name ppe_$process -cell_name ppe [file join $views ppe_$process.lib]
+set library [expr {$mode eq "func" ? "ppe_$process" : "ppe_${mode}_$process"}]
+write_timing_model -library_name $library -cell_name ppe [file join $views $library.lib]
