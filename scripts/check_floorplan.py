@@ -142,10 +142,12 @@ def check_outline(design, settings):
     return passed, detail
 
 
-def check_utilization(floorplan, settings, sizes):
+def check_utilization(floorplan, settings, sizes, maximum=None):
     x1, y1, x2, y2 = floorplan["core"]
     area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["components"].values())
     utilization = area / ((x2 - x1) * (y2 - y1))
+    if maximum is not None:
+        return utilization <= maximum, f"{100 * utilization:.1f}% at the floorplan, at most {100 * maximum:g}%"
     target = float(settings["core_utilization"])
     return abs(utilization - target) <= 0.02, f"{100 * utilization:.1f}% at the floorplan against {100 * target:.0f}%"
 
@@ -314,6 +316,8 @@ def main():
     parser.add_argument("--floorplan-def", help="floorplan DEF, by default BUILD/2_floorplan.def")
     parser.add_argument("--settings", default=str(ROOT / "flow" / "setup.tcl"))
     parser.add_argument("--chains", action="store_true", help="the scan chains must be stitched")
+    parser.add_argument("--utilization-max", type=float,
+                        help="upper bound on the utilization at the floorplan, in place of the settings' target +- 2 points")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -323,7 +327,7 @@ def main():
 
     results = [
         ("outline", *check_outline(placed, settings)),
-        ("utilization", *check_utilization(floorplan, settings, sizes)),
+        ("utilization", *check_utilization(floorplan, settings, sizes, args.utilization_max)),
         ("keep-outs", *check_keepouts(placed, settings, classes)),
         ("pins", *check_pins(placed)),
         ("macros", *check_macros(placed, classes)),

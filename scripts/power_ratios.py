@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -85,15 +86,58 @@ def passthru_cells(netlist, prefix):
 
 
 # MACROS
-def count_macros(netlist):
+def count_macros(netlist, table=MACRO_MW):
     counts = {}
     unknown = set()
     for master, _ in netlist.instances.values():
-        if master in MACRO_MW:
+        if master in table:
             counts[master] = counts.get(master, 0) + 1
         elif "_ASAP7_75t_" not in master and not nl.PHYSICAL.match(master):
             unknown.add(master)
     return counts, sorted(unknown)
+
+
+def read_macro_power(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    table = limits.get("power", {}).get("macro_mw")
+    if not isinstance(table, dict) or not table:
+        raise ValueError(f"no [power] macro_mw.NAME entries in {path}")
+    for master, value in table.items():
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or value <= 0:
+            raise ValueError(f"macro_mw.{master} in {path} is not a power in mW")
+    return {master: float(value) for master, value in table.items()}
+
+
+# BENCH FIGURES
+def bench_window(log, figure):
+    bounds = [re.search(rf"^FIGURE {figure}_{end}_ns (\d+)", log, re.M) for end in ("start", "end")]
+    return [int(match.group(1)) for match in bounds] if all(bounds) else None
+
+
+# The figures are whole nanoseconds cut from the bench's time, so the window opens a nanosecond after
+# the printed start to stay inside the idle period.
+def idle_window(log):
+    window = bench_window(log, "idle")
+    if window is None:
+        raise ValueError("no FIGURE idle_start_ns and idle_end_ns in the idle run")
+    start, end = window
+    if end <= start + 1:
+        raise ValueError(f"idle period {start} to {end} ns is empty")
+    return start + 1, end
+
+
+# The bench's clock toggles on a 1 ps time step, so the period in effect can differ from the one asked.
+def clock_period(activity, clock="core_clk"):
+    lines = Path(activity).read_text().splitlines()
+    start, stop = map(int, lines[0].split()[1:])
+    for line in lines[1:]:
+        name, bit, toggles, _ = line.split()
+        if name == clock and bit == "-1":
+            if int(toggles) < 2:
+                raise ValueError(f"{clock} toggles {toggles} times in {activity}")
+            return 2 * (stop - start) / int(toggles) / 1e3
+    raise ValueError(f"no {clock} in {activity}")
 
 
 # ACTIVITY
@@ -148,6 +192,10 @@ def main():
     parser.add_argument("--passthru", default="u_passthru.")
     parser.add_argument("--plant", help="sed script applied to the simulated copy of the netlist")
     parser.add_argument("--json", default=f"{build}/reports/power.json", help="figures for other tools")
+    parser.add_argument("--period-ns", type=float, help="core clock period of the bench runs, 1.0 ns without")
+    parser.add_argument("--idle-from-figures", action="store_true",
+                        help="idle window from the bench's idle figures instead of 2000 to 21000 ns")
+    parser.add_argument("--limits", help="limits file whose [power] macro_mw replaces the specification's macro power")
     options = parser.parse_args()
 
     if options.plant and options.work == f"{build}/power":
@@ -159,6 +207,19 @@ def main():
     if not layout.exists():
         print(f"FAIL power: {layout} not found")
         return 1
+    macro_table = MACRO_MW
+    macro_source = "the specification's figures"
+    if options.limits:
+        try:
+            macro_table = read_macro_power(options.limits)
+        except (OSError, ValueError) as error:
+            print(f"FAIL power: macro power not read, {error}")
+            return 1
+        macro_source = f"the figures of {options.limits}"
+    runs = {name: list(arguments) for name, arguments in RUNS.items()}
+    if options.period_ns:
+        for arguments in runs.values():
+            arguments.append(f"+period_ns={options.period_ns:g}")
 
     # NETLIST AND CELL MODELS
     netlist_file = work / "netlist.v"
@@ -202,14 +263,34 @@ def main():
         print(f"power: simulation built in {time.time() - started:.0f} s", flush=True)
 
     # ACTIVITY
-    def simulate(name):
-        activity = work / f"{name}.activity"
-        activity.unlink(missing_ok=True)
-        run([str(binary), *RUNS[name], f"+activity={activity}"], work / f"{name}.sim.log")
-        return (work / f"{name}.sim.log").read_text()
+    def simulate(name, arguments=None, log_name=None, activity=None):
+        log = work / f"{log_name or name}.sim.log"
+        activity = activity or work / f"{name}.activity"
+        if activity != os.devnull:
+            activity.unlink(missing_ok=True)
+        run([str(binary), *(arguments or runs[name]), f"+activity={activity}"], log)
+        return log.read_text()
+
+    # A first idle run without a window gives the bench's idle figures for the second.
+    probe = None
+
+    def simulate_idle(name):
+        nonlocal probe
+        arguments = [argument for argument in runs[name] if not argument.startswith(("+from_ns=", "+to_ns="))]
+        probe = simulate(name, arguments, "idle-figures", os.devnull)
+        start, end = idle_window(probe)
+        runs[name] = [*arguments, f"+from_ns={start}", f"+to_ns={end}"]
+        print(f"power idle: window {start} to {end} ns from the bench's idle figures", flush=True)
+        return simulate(name)
 
     with ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
-        logs = dict(zip(RUNS, pool.map(simulate, RUNS)))
+        jobs = {name: pool.submit(simulate_idle if name == "idle" and options.idle_from_figures else simulate, name)
+                for name in RUNS}
+    try:
+        logs = {name: job.result() for name, job in jobs.items()}
+    except ValueError as error:
+        print(f"FAIL power idle: {error}, see {work}/idle-figures.sim.log")
+        return 1
     simulated = time.time()
     netlist = nl.read_def(layout)
     failed = False
@@ -223,11 +304,33 @@ def main():
             return 1
         start, stop = write_saif(work / f"{name}.activity", netlist, work / f"{name}.saif")
         windows[name] = (start, stop)
+        asked = [float(argument.split("=")[1]) for argument in runs[name]
+                 if argument.startswith(("+from_ns=", "+to_ns="))]
+        if asked and [start, stop] != [round(1e3 * value) for value in asked]:
+            print(f"FAIL power {name}: window {start / 1e3:.1f} to {stop / 1e3:.1f} ns recorded, "
+                  f"{asked[0]:g} to {asked[1]:g} ns asked")
+            failed = True
+        if name == "idle" and probe is not None and bench_window(probe, "idle") != bench_window(log, "idle"):
+            print(f"FAIL power idle: the idle figures of the two idle runs differ, see {work}/idle-figures.sim.log")
+            failed = True
         bounds = [re.search(rf"^FIGURE idle_{end}_ns (\d+)", log, re.M) for end in ("start", "end")]
         if name == "idle" and (not all(bounds) or start < int(bounds[0].group(1)) * 1000
                                or stop > int(bounds[1].group(1)) * 1000):
             print(f"FAIL power {name}: window {start / 1e6:.1f} to {stop / 1e6:.1f} us is not inside the idle period")
             failed = True
+
+    if options.period_ns:
+        try:
+            periods = {name: clock_period(work / f"{name}.activity") for name in RUNS}
+        except ValueError as error:
+            print(f"FAIL power: core clock period not measured, {error}")
+            return 1
+        effect = periods["workload"]
+        print(f"power: core clock asked at {options.period_ns:g} ns, {effect:.3f} ns in effect in the bench")
+        for name, period in periods.items():
+            if abs(period - options.period_ns) > 0.0015:
+                print(f"FAIL power {name}: core clock at {period:.4f} ns, {options.period_ns:g} ns asked")
+                failed = True
 
     # POWER
     def analyse(name):
@@ -246,11 +349,11 @@ def main():
 
     passthru = passthru_cells(netlist, options.passthru)
     named = sum(name.startswith(options.passthru) for name in passthru)
-    macro_counts, unknown = count_macros(netlist)
+    macro_counts, unknown = count_macros(netlist, macro_table)
     if unknown:
         print(f"FAIL power: no power figure for the macros {', '.join(unknown)}")
         failed = True
-    macro_mw = sum(MACRO_MW[master] * count for master, count in macro_counts.items())
+    macro_mw = sum(macro_table[master] * count for master, count in macro_counts.items())
     parasitics = str(Path(options.spef).resolve()) if options.spef else "estimated from placement"
 
     totals = {}
@@ -272,12 +375,11 @@ def main():
         totals[name] = engine
         start, stop = windows[name]
         annotation = re.search(r"^saif\s+(\d+)", (work / f"{name}.power.log").read_text(), re.M)
-        bench = [re.search(rf"^FIGURE {FIGURES[name]}_{end}_ns (\d+)", logs[name], re.M) for end in ("start", "end")]
-        bench_window = [int(match.group(1)) for match in bench] if all(bench) else None
+        figures_window = bench_window(logs[name], FIGURES[name])
         block = 1e3 * (engine + through) + macro_mw
         figures[name] = {
             "window_ns": [start / 1e3, stop / 1e3],
-            "bench_window_ns": bench_window,
+            "bench_window_ns": figures_window,
             "standard_cells_mw": round(1e3 * engine, 4),
             "passthru_mw": round(1e3 * through, 4),
             "macros_analysed_mw": round(1e3 * macros, 4),
@@ -285,16 +387,17 @@ def main():
             "block_mw": round(block, 4),
             "annotated_pins": int(annotation.group(1)) if annotation else None,
         }
-        bench_text = (f"bench {FIGURES[name]}_start_ns {bench_window[0]} to {FIGURES[name]}_end_ns {bench_window[1]}"
-                      if bench_window else f"no FIGURE {FIGURES[name]}_start_ns and _end_ns in the bench log")
+        bench_text = (f"bench {FIGURES[name]}_start_ns {figures_window[0]} to {FIGURES[name]}_end_ns "
+                      f"{figures_window[1]}" if figures_window
+                      else f"no FIGURE {FIGURES[name]}_start_ns and _end_ns in the bench log")
         print(f"power {name}: {1e3 * engine:.3f} mW, window {start / 1e6:.1f} to {stop / 1e6:.1f} us, {bench_text} "
               f"(pass-through {1e3 * through:.3f} mW, macros {1e3 * macros:.3f} mW in the analysis, "
               f"{annotation.group(1) if annotation else 'no'} pins annotated)")
         print(f"power {name} block: {block:.3f} mW = standard cells {1e3 * engine:.3f} + pass-through "
-              f"{1e3 * through:.3f} + macros {macro_mw:.1f} at the specification's figures")
+              f"{1e3 * through:.3f} + macros {macro_mw:.1f} at {macro_source}")
     print(f"  pass-through: {len(passthru)} cells, {named} under {options.passthru}* and "
           f"{len(passthru) - named} that serve it alone")
-    print("  macros: " + ", ".join(f"{count} x {master} at {MACRO_MW[master]:g} mW"
+    print("  macros: " + ", ".join(f"{count} x {master} at {macro_table[master]:g} mW"
                                    for master, count in sorted(macro_counts.items())) + f", {macro_mw:g} mW")
 
     # RATIOS
@@ -314,13 +417,19 @@ def main():
         "parasitics": parasitics,
         "layout": str(layout),
         "constraints": options.sdc,
-        "macro_mw_each": MACRO_MW,
+        "macro_mw_each": macro_table,
         "macro_count": macro_counts,
         "passthru_cells": len(passthru),
         "runs": figures,
         "ratios": ratios,
         "verdict": "FAIL" if failed else "PASS",
     }
+    if options.limits:
+        record["macro_mw_from"] = options.limits
+    if options.period_ns:
+        record["period_ns"] = {"asked": options.period_ns, "in_effect": round(effect, 4)}
+    if options.idle_from_figures:
+        record["idle_window"] = "bench figures"
     Path(options.json).parent.mkdir(parents=True, exist_ok=True)
     Path(options.json).write_text(json.dumps(record, indent=2) + "\n")
     print(f"power: figures in {options.json}")
