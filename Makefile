@@ -263,6 +263,27 @@ grade-checks: grade
 	$(GRADE_MAKE) view-checks
 	python3 scripts/scan_shift_sim.py --def $(GRADE_BUILD)/6_final.def $(GRADE_BUILD)
 	$(GRADE_MAKE) xsim-rtl xsim-netlist gate-idle shares SHARES_NETLIST=$(GRADE_BUILD)/6_final.def
+	env BUILD=$(GRADE_BUILD) SDC=$(GRADE_SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py \
+	  --def $(GRADE_BUILD)/6_final.def --spef $(GRADE_BUILD)/6_final.spef --bench $(GRADE_SRC)/tb/ppe_tb.sv \
+	  --period-ns 0.909 --idle-from-figures --limits signoff/ppe_1100.limits.toml
+	$(MAKE) clock-insertion BUILD=$(ECO1_BUILD) INSERTION_DIR=$(GRADE_BUILD)/reports/insertion_1.1
+	$(GRADE_MAKE) clock-insertion INSERTION_DIR=$(GRADE_BUILD)/reports/insertion
+	python3 scripts/clock_insertion.py $(GRADE_BUILD)/reports/insertion_1.1 $(GRADE_BUILD)/reports/insertion
+
+# CLOCK INSERTION
+# The mean clock arrival at the registers of each clock, one corner a session.
+INSERTION_DB ?= $(BUILD)/6_final.odb
+INSERTION_SPEF ?= $(BUILD)/6_final.spef
+INSERTION_DIR ?= $(BUILD)/reports/insertion
+
+.PHONY: clock-insertion
+clock-insertion:
+	mkdir -p $(INSERTION_DIR)
+	for corner in SS TT FF; do \
+	  env LAYOUT_DB=$(INSERTION_DB) LAYOUT_SPEF=$(INSERTION_SPEF) CLOCK_CORNER=$$corner INSERTION_DIR=$(INSERTION_DIR) \
+	    $(ROUTER) scripts/clock_insertion.tcl > $(INSERTION_DIR)/clock_insertion_$$corner.log 2>&1 \
+	    || { tail -n 30 $(INSERTION_DIR)/clock_insertion_$$corner.log; exit 1; }; \
+	done
 
 # CI takes the grade through placement with both equivalence proofs.
 grade-ci-flow: grade-src

@@ -14,7 +14,24 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock M4-M7
 
 # PORT BUFFERS
+# Setup repair may remove a port's buffer and leave the port on logic. Where the settings keep them,
+# each buffer next to a signal port is held as it is.
 buffer_ports
+if {$keep_port_buffers} {
+  set held 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  puts "port buffers: $held held"
+}
 
 # CLOCK GATES
 # Each gate goes to the middle of its registers, so that its branch starts where its loads are.
@@ -56,7 +73,7 @@ report_corner_slack tree $summary
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*_ASAP7_75t_L}
 adopt_band_cells
 detailed_placement

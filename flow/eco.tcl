@@ -18,7 +18,6 @@ report_corner_slack before $summary
 
 # WHAT IS LEFT
 # A round runs only where setup, hold or a design limit fails on the extracted wires.
-set hold_margin 2
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
@@ -36,7 +35,7 @@ if {$setup_worst < 0 || $hold_worst < 0 || $limit_misses > 0} {
   repair_design
   repair_timing -setup -setup_margin 0
   unset_dont_use {HB*_ASAP7_75t_L}
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   set_dont_use {HB*_ASAP7_75t_L}
 
   set locked {}

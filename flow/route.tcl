@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use {HB*_ASAP7_75t_L}
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*_ASAP7_75t_L}
 adopt_band_cells
 detailed_placement

@@ -22,6 +22,11 @@ set pin_layer_sides M6
 set pin_layer_ends M5
 set signal_layers M2-M7
 
+# TIMING REPAIR
+set keep_port_buffers 0          ;# hold the port buffers through repair
+set hold_margin 6                ;# ps, at the tree and on global routes
+set eco_hold_margin 2            ;# ps, in the round on extracted wires
+
 # POWER GRID
 set m6_edge_width 0.544          ;# M6 straps within one chip row pitch of the south and north edges
 set fill_reach 2                 ;# M7 fill beside the WORK macros, in M7 pitches

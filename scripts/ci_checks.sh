@@ -36,6 +36,16 @@ step "floorplan and scan targets" python3 scripts/check_floorplan.py --chains "$
 step "scan shift through every chain" python3 scripts/scan_shift_sim.py "$build"
 step "early sign-off on the placed design" signoff_verdict --early "$build/4_place.def"
 
+# The 1.1 GHz grade: its own bench period, a new implementation through placement, its utilization bound
+# and its early sign-off.
+grade_build=build/ppe_1100
+step "grade sources" make grade-src
+step "grade sign-off lock, design, bench, coverage, mutants" \
+  signoff run signoff/ppe_1100.toml --only lock,design,bench,coverage,mutants
+step "grade flow to placement with equivalence" make grade-ci-flow
+step "grade floorplan and scan targets" python3 scripts/check_floorplan.py --chains --utilization-max 0.55 "$grade_build"
+step "grade early sign-off on the placed design" signoff run signoff/ppe_1100.toml --early "$grade_build/4_place.def"
+
 for name in "${failures[@]}"; do
   echo "FAILED: $name"
 done
