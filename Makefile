@@ -66,18 +66,19 @@ mutant-proofs:
 	FORMAL_BUILD=$(FORMAL_BUILD) bash tests/mutants/reset_term.sh
 
 # SIGN-OFF
-# Rebuilds the 1.0 layout and the ECO from the sources, runs the sign-off command on both and the
-# project's own checks on both layouts beside it. SIGNOFF_FLAGS=--record renews runs/signoff.csv,
-# and the release target runs the release bars.
+# Rebuilds the 1.0 layout, the ECO and the 1.1 GHz grade from the sources, runs the sign-off command on
+# all three and the project's own checks on every layout beside it. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and the release target runs the release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks release
-signoff: layout eco1
+signoff: layout eco1 grade
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) own-checks eco1-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks eco1-checks grade-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ppe_1100.toml $(SIGNOFF_FLAGS) || status=1; \
 	if wait $$checks; then echo "own checks: PASS"; else echo "own checks: FAIL ($(BUILD)/logs/own_checks.log)"; status=1; fi; \
 	grep -h '^\(PASS\|FAIL\)' $(BUILD)/logs/own_checks.log; \
 	exit $$status
@@ -237,22 +238,25 @@ grade: grade-src
 # A routed layout timed with extracted wires under the current constraints: the failing endpoints at
 # each corner, counted by group of logic.
 SLACK_LAYOUT ?= $(BUILD)/6_final
+SLACK_SPEF ?= $(SLACK_LAYOUT).spef
 SLACK_DIR ?= $(BUILD)/slack
 
 .PHONY: endpoint-slack grade-plan grade-slack
 endpoint-slack:
 	mkdir -p $(SLACK_DIR)
-	env LAYOUT_DB=$(SLACK_LAYOUT).odb LAYOUT_SPEF=$(SLACK_LAYOUT).spef SLACK_DIR=$(SLACK_DIR) \
+	env LAYOUT_DB=$(SLACK_LAYOUT).odb LAYOUT_SPEF=$(SLACK_SPEF) SLACK_DIR=$(SLACK_DIR) \
 	  $(ROUTER) scripts/endpoint_slack.tcl > $(SLACK_DIR)/log.txt 2>&1 || { tail -n 30 $(SLACK_DIR)/log.txt; exit 1; }
 	for report in setup_SS hold_SS hold_FF; do \
 	  echo "$$report"; python3 scripts/slack_groups.py $(SLACK_DIR)/$$report.txt || exit 1; \
 	done
+	grep -m 3 'ENA' $(SLACK_DIR)/gate_enables.txt
 
 # The plan of the grade: the routed 1.1 layout timed at 909 ps.
 grade-plan: eco1 grade-src
 	$(GRADE_MAKE) endpoint-slack SLACK_LAYOUT=$(ECO1_BUILD)/6_final SLACK_DIR=$(GRADE_BUILD)/plan
 
 grade-slack: grade
+	$(GRADE_MAKE) endpoint-slack SLACK_LAYOUT=$(GRADE_BUILD)/4_place SLACK_SPEF= SLACK_DIR=$(GRADE_BUILD)/slack_placed
 	$(GRADE_MAKE) endpoint-slack
 
 # The own checks on the grade's layout, with its utilization bound, its period and macro power in the
@@ -298,6 +302,14 @@ GRADE_DROP_OFFSETS = 1.4 12.5 22.5 32.5
 
 grade-drop-offsets: grade
 	$(GRADE_MAKE) drop-offsets DROP_CONFIG=signoff/ppe_1100.toml DROP_OFFSETS="$(GRADE_DROP_OFFSETS)"
+
+# The routed grade for the run record, 520 pixels wide in 256 colors.
+.PHONY: grade-image
+grade-image: grade
+	env QT_QPA_PLATFORM=offscreen BUILD=$(GRADE_BUILD) LAYOUT_DEF=$(GRADE_BUILD)/6_final.def LAYOUT_WIDTH=$(RECORD_WIDTH) \
+	  LAYOUT_IMAGE=$(GRADE_BUILD)/reports/6_final_record.png openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(GRADE_BUILD)/logs/6_final_record_image.log 2>&1 || { tail -n 30 $(GRADE_BUILD)/logs/6_final_record_image.log; exit 1; }
+	convert $(GRADE_BUILD)/reports/6_final_record.png -colors 256 PNG8:$(GRADE_BUILD)/reports/6_final_record.png
 
 grade-views-commit: grade
 	mkdir -p views/1100

@@ -25,11 +25,11 @@ set m6_pitch 4.32
 set m6_offset 1.08
 set m6_pairs [expr {int(($core_height - $m6_offset) / $m6_pitch) + 1}]
 set edge_pairs [expr {int(ceil($chip_row_pitch / $m6_pitch))}]
-foreach {first count width} [list 0 $edge_pairs $m6_edge_width \
-                               $edge_pairs [expr {$m6_pairs - 2 * $edge_pairs}] 0.288 \
-                               [expr {$m6_pairs - $edge_pairs}] $edge_pairs $m6_edge_width] {
-  add_pdn_stripe -grid core -layer M6 -width $width -spacing 0.096 -pitch $m6_pitch \
-    -offset [expr {$m6_offset + $first * $m6_pitch}] -number_of_straps $count -snap_to_grid
+foreach {first count width straps} [list 0 $edge_pairs $m6_edge_width $m6_edge_straps \
+                                      $edge_pairs [expr {$m6_pairs - 2 * $edge_pairs}] 0.288 1 \
+                                      [expr {$m6_pairs - $edge_pairs}] $edge_pairs $m6_edge_width $m6_edge_straps] {
+  add_pdn_stripe -grid core -layer M6 -width $width -spacing 0.096 -pitch [expr {$m6_pitch / $straps}] \
+    -offset [expr {$m6_offset + $first * $m6_pitch}] -number_of_straps [expr {$count * $straps}] -snap_to_grid
 }
 
 # M7

@@ -29,6 +29,7 @@ set eco_hold_margin 2            ;# ps, in the round on extracted wires
 
 # POWER GRID
 set m6_edge_width 0.544          ;# M6 straps within one chip row pitch of the south and north edges
+set m6_edge_straps 1             ;# and their number of each net in one M6 pitch
 set fill_reach 2                 ;# M7 fill beside the WORK macros, in M7 pitches
 
 # LIBRARIES
