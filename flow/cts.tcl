@@ -63,6 +63,14 @@ repair_design
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -max_skew 25
 
+# ROOT DELAY
+# Where the settings ask for it, buffers between a clock port and its tree bring the mean insertion
+# back to that of a released layout, on which the chip's hold at the ports rests.
+foreach {clock cell} $clock_root_delay {
+  set port_net [[$block findBTerm $clock] getNet]
+  insert_buffer -net [$port_net getName] -buffer_cell $cell -buffer_name ${clock}_delay -net_name ${clock}_delayed
+}
+
 # TIMING REPAIR
 # With the tree built, the SDC takes its port budgets from the mean arrival at the registers. The
 # delay cells, barred with the other weak cells, serve hold repair alone.

@@ -22,6 +22,9 @@ set pin_layer_sides M6
 set pin_layer_ends M5
 set signal_layers M2-M7
 
+# CLOCK TREES
+set clock_root_delay {}          ;# clock port and buffer cell, for each buffer ahead of a tree
+
 # TIMING REPAIR
 set keep_port_buffers 0          ;# hold the port buffers through repair
 set hold_margin 6                ;# ps, at the tree and on global routes
