@@ -25,7 +25,7 @@ CORE_CHAINS = range(0, 14)
 RING_CHAINS = range(14, 16)
 CHAIN_SPREAD = 2  # flops between the longest and shortest chain of a clock
 SYNC_FIRST_STAGES = ["*stage1_q*"]
-REPEATERS = ["BUF*", "INV*", "HB*"]
+REPEATERS = ["BUF*", "INV*", "CKINV*", "HB*"]
 
 
 def read_settings(path):

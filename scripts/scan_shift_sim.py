@@ -17,7 +17,7 @@ LIBERTY_GROUPS = ["SIMPLE", "INVBUF", "AO", "OA", "SEQ"]
 LIBERTY_FLAVORS = ["LVT", "SLVT"]
 CHAINS = 16
 TEST_INPUTS = ["core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "scan_en", "test_mode"]
-REPEATERS = ("BUF", "INV", "HB")
+REPEATERS = ("BUF", "INV", "CKINV", "HB")
 MIN_CHECKED = 32
 
 
