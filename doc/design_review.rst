@@ -210,6 +210,78 @@ the reset (``core_reset``, ``ring_reset``), and stepped sweeps during runs
 (``races``). With the 1.0 ring node in place of the patched one, five runs
 fail (``workload``, ``limits``, ``core_reset``, ``ring_reset`` and ``races``).
 
+Review of the 1.1 GHz grade
+---------------------------
+
+The speed grade (release 1.1's function at 909 ps in the same outline, level
+``ppe_1100``) was reviewed once before design work, from the requirements,
+the specification, the release records and the grade's plan. Each finding
+below is part of the grade as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The chip's grid took 0.70% of the 3% drop at 1.0 GHz. At 1.1 GHz every
+       current grows by about 1.1, so a drop-in swap ends near 3.3% on each
+       rail (the block's 2.30% grows to about 2.53%, the chip's share to about
+       0.77%).
+     - serious
+     - The grade's limit is 2.2% per rail, with the macros at 4.4 and 7.7 mW.
+       The chip's M8 rule stays as in 1.0, and the margin comes from the
+       block's grid: M6 is 1.5 um wide within 40 um of the south and north
+       edges (0.544 um in 1.0).
+     - the drop of the grade at four offsets of the chip's rows for each net
+       (``make grade-drop-offsets``, run r07: 1.90% and 1.84% at the worst)
+   * - G2
+     - The own power check ran the bench at 1.0 ns with macros at 4 and 7 mW
+       and an idle window fixed at 2,000 to 21,000 ns, which at 909 ps falls
+       outside the idle run.
+     - moderate
+     - The activity runs take the grade's period (the bench's 1 ps time step
+       makes it 0.910 ns), the idle window comes from the bench's own idle
+       figures, and macro power from the grade's limits.
+     - the three activity runs of the grade (``make grade-checks``, run r07:
+       idle 11.8%, quarter duty 35.9%)
+   * - G3
+     - Issuing the 1.0 and 1.1 views again with a 5% derate on the
+       clock-to-output arcs would change released files under the same
+       release numbers, and the chip, which applies its own derate to those
+       arcs, would derate them twice.
+     - moderate
+     - The released views stay as they are. The grade keeps 1.0's convention
+       (no derate in the arcs, the chip applies its own) and adds Liberty
+       models of the shift mode.
+     - the grade's view checks, and sign-off's ``rebuilt`` check of all
+       three configurations
+   * - G4
+     - The outline is fixed and the floorplan check allowed 52% +- 2 points,
+       so every fix of the grade together had about 518 um2 (6%) of cells to
+       spend.
+     - moderate
+     - The grade's utilization at the floorplan is budgeted at most 55%,
+       checked at its first synthesis, and its floorplan check holds it to
+       that bound.
+     - the floorplan check of the grade in CI and in ``make grade-checks``
+       (52.5%)
+   * - G5
+     - A new clock tree can move the mean insertion, and the chip's hold at
+       the ports rests on it (``ring_in_valid`` 9.6 ps and ``pt_in_data``
+       13.0 ps at FF in the 1.1 views).
+     - moderate
+     - The grade's mean insertion of each clock at each corner stays within
+       10 ps of 1.1's, measured on both layouts by the project's own script.
+       The grade also repairs hold with twice 1.0's margin, so that the port
+       hold in its views stays near 1.1's.
+     - ``scripts/clock_insertion.py`` in ``make grade-checks`` (run r07:
+       within 7.0 ps at every clock and corner)
+
 Mutants that the bench does not catch
 -------------------------------------
 

@@ -277,6 +277,74 @@ at SS is 387.1 to 406.0 ps in both). The scan order is traced from the ECO's
 database. The ECO adds no flip-flop, so every chain, its length and its order
 are those of 1.0, and only the file's first line differs.
 
+Speed grade at 1.1 GHz
+----------------------
+
+The grade ``ppe_1100`` runs release 1.1's function with ``core_clk`` at
+909 ps and replaces 1.1 in the same place of the chip. Its die, pins, pin
+layers, pin order and M7 supply pins are those of 1.1, and its LEF
+(``views/1100/ppe.lef``) is byte for byte 1.1's, although placement, clock
+tree and routing are new. REVISION reads 1 as in 1.1, so
+software cannot tell the grade from 1.1 and needs no change.
+
+A chip that swaps 1.1 for the grade must redo the following.
+
+- Time the block with the grade's views in ``views/1100``: Liberty at SS, TT
+  and FF for ``func`` at 909 ps, and for the first time Liberty models of the
+  ``shift`` mode (``ppe_shift_SS.lib`` and the others), both SDC files and the
+  scan order. As in 1.0 and 1.1, the clock-to-output arcs carry no derate,
+  and the chip applies its own.
+- Time the core clock at 909 ps to the pass-through's neighbors. The port
+  budgets stay in absolute time (capture 400 ps, bus 550 ps in and out, done
+  450 ps, ring 4.0 ns), so the chip's side of each port path keeps its
+  budget but the block's side has 91 ps less.
+- Check hold again at the ports whose margin in the grade's FF view is below
+  1.1's (table below). The mean insertion moved by at most 7.0 ps, within
+  the 10 ps that the chip's balance allows.
+- Provide the same M8 grid as for 1.0 (each net every 40 um at any offset).
+  The block's share of the drop is 2.2% at 1.1 GHz, because the chip's grid
+  takes about 0.77% there.
+
+The mean insertion at the registers of each clock, measured on both final
+layouts with extracted wires by ``scripts/clock_insertion.tcl`` (run r07's
+layout; a BUFx6f ahead of the core clock's tree holds it near 1.1's):
+
+============  ======  ========  ==========  ===============
+clock         corner  1.1 (ps)  grade (ps)  difference (ps)
+============  ======  ========  ==========  ===============
+``core_clk``  SS      268.1     273.5       +5.3
+``core_clk``  TT      199.4     202.3       +2.9
+``core_clk``  FF      160.1     162.0       +1.8
+``ring_clk``  SS      121.3     114.3       -7.0
+``ring_clk``  TT      89.3      84.0        -5.3
+``ring_clk``  FF      71.0      66.7        -4.3
+============  ======  ========  ==========  ===============
+
+The hold margin at FF of each port whose margin is smaller in the grade than
+in 1.1, as ``scripts/check_view_timing.py`` reads it from the FF views with a
+0 ps minimum delay at the chip's side. The chip must time these ports again.
+At ``ring_in_valid`` the margin grew from 9.6 to 21.8 ps.
+
+===================  ===========  =============
+port                 1.1 (ps)     grade (ps)
+===================  ===========  =============
+``cap_data``         26.8         16.6
+``pt_in_data``       13.0         10.1
+``pt_in_valid``      26.5         20.6
+``pt_out_data``      27.9         18.0
+``pt_out_valid``     33.7         26.2
+``ring_out_data``    33.7         29.2
+``ring_out_valid``   33.5         28.8
+``scan_in[0:13]``    17.7         16.9
+``scan_out[0:13]``   26.1         23.9
+===================  ===========  =============
+
+The grade's standard cells without the pass-through draw 15.03 mW at full
+load, 1.77 mW idle (11.8%) and 5.39 mW at quarter duty (35.9%), at TT from
+the bench at 0.910 ns, and the whole block 55.2 mW at full load with the
+macros at 4.4 and 7.7 mW (run r07). Its drop is 1.90% on VDD and 1.84% on
+VSS at the worst offsets of the chip's rows. The views stand in
+``views/1100``, written by ``make grade-views-commit``.
 Assumptions
 -----------
 

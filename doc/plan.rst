@@ -451,3 +451,56 @@ the stages. The first stage's clock gates take ``pt_in_valid`` directly, so
 that enable path is the tightest of the bus. Hold on the fakeram inputs needs
 about 50 ps at every corner, which hold buffers in the interface bands
 provide.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The grade ``ppe_1100`` is release 1.1's function with ``core_clk`` at 909 ps
+in ``func``, implemented anew in the 1.0 outline as a drop-in replacement for
+1.1. The register map is 1.1's, so REVISION reads 1. ``ring_clk`` and both
+clocks in ``shift`` stay at 10 ns, and the port budgets stay in absolute time,
+so they take a larger share of the period. Its sources are the 1.1 copy (the
+ECO's patches applied to ``rtl/`` and ``tb/``), its constraints
+``constraints/func_1100.sdc`` and its flow settings ``flow_1100/settings.tcl``.
+
+==========================  ======================  ==========================
+item                        release 1.1             grade
+==========================  ======================  ==========================
+core period in ``func``     1,000 ps                909 ps
+logic after uncertainty     about 920 ps            about 833 ps
+and derate
+step period at 2 lanes      2,081 cycles            2,084 cycles (bench)
+step time                   2,081 ns                1,894 ns (at most 1,935)
+static drop per rail        at most 3%              at most 2.2%
+macro power (CAP, WORK,     4 and 7 mW              4.4 and 7.7 mW
+ACC; SPEC)
+utilization at floorplan    52%                     at most 55%
+==========================  ======================  ==========================
+
+No RTL change was needed. The routed 1.1 layout misses 909 ps by 57 ps in the
+multipliers and running sums, but synthesis at 909 ps maps that arithmetic
+faster for 1.4% more cell area, and the same pipeline meets the period after
+routing (runs r05 and r06). The step keeps its 2,081 cycles. The bench
+measures it in ns and divides by the period that it was given, 0.909 ns, while
+its clock runs at 0.910 ns on the 1 ps time step, so it reports 2,084 cycles.
+The grade's own goal takes that figure: 2,084 x 0.909 = 1,894 ns a step,
+against release 1.0's 2,081 ns.
+
+The pass-through's 550 ps at each edge leave 359 ps for each port path at
+909 ps. The tightest is the enable of the first stage's clock gates, which
+``pt_in_valid`` drives directly: 909 ps less 550 ps and the 30 ps uncertainty
+leave 329 ps before the 5% derate. The gates sit high in the tree, so their
+clock arrives about 100 ps before the registers' mean, from which the budget
+counts, and the routed grade meets the enable with 73.6 ps of slack at SS
+(``make grade-slack``). Every other clock-gate enable has more.
+
+The grade keeps the floorplan, the macro positions, the pins and the supply
+pins of 1.1, and builds placement, clock tree and routing again. Its signal
+pins are placed from the 1.1 LEF (``views/1.1/ppe.lef``) rather than by the pin
+placer, so that the pin order and every pin's shape stay those of 1.1. Its
+power grid differs in one place: M6 is 1.5 um wide within 40 um of the south
+and north edges, against 0.544 um in 1.0. The block's share of the 3% drop
+from the bumps shrinks to 2.2%, because the chip's unchanged M8 grid carries
+1.1 times the current, and the WORK macros in the corners, fed from one chip
+row each, set the worst drop (run r06). The wider M6 spreads their current
+over more M7 straps and M6 to M7 vias.

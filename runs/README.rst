@@ -81,3 +81,30 @@ macros, in um2.
      - 0
      - 13,730 (cells 10,139)
      - ``release_1.1.rst``
+   * - r05, release 1.1 timed at 909 ps
+     - routed 1.1 layout, own timing with extracted wires
+     - -57.4
+     - -8,086.9
+     - met at SS and FF
+     - not run
+     - not run
+     - 13,730 (1.1)
+     - ``r05_grade_plan.rst``
+   * - r06, the grade's layouts A to E
+     - routed, sign-off in parts on the working tree
+     - +43.1 to +46.1 (sign-off)
+     - 0
+     - +3.3 to +10.2 at FF (sign-off)
+     - 0
+     - 0
+     - about 14,000
+     - ``r06_grade.rst``
+   * - r07, the grade, clean checkout
+     - routed, full sign-off of the grade
+     - +39.8 (sign-off)
+     - 0
+     - +10.4 at FF (sign-off)
+     - 0
+     - 0
+     - 13,977 (cells 10,386)
+     - ``r07_grade_record.rst``

@@ -21,6 +21,32 @@ ppe,step_cycles_over_bound,-19
 ppe,synth_cells,56757
 ppe,timed_endpoints,47302
 ppe,wire_length_um,419557
+ppe_1100,bench_idle_end_ns,20134
+ppe_1100,bench_idle_start_ns,1024
+ppe_1100,bench_lanes,2
+ppe_1100,bench_load_end_ns,64033
+ppe_1100,bench_load_start_ns,5173
+ppe_1100,bench_quarter_end_ns,305953
+ppe_1100,bench_quarter_start_ns,76453
+ppe_1100,bench_readout_cycles_next,12
+ppe_1100,bench_readout_cycles_write,16
+ppe_1100,bench_step_cycles,2084
+ppe_1100,cell_area_um2,10386.4
+ppe_1100,core_area_um2,23552.8
+ppe_1100,die_area_um2,24634
+ppe_1100,excepted_endpoints,1800
+ppe_1100,exceptions,14
+ppe_1100,hold_slack_ns,0.010372
+ppe_1100,max_delays_ns,5.909
+ppe_1100,period_ns,0.909
+ppe_1100,power_mw,88.5126
+ppe_1100,readout_cycles_saved,4
+ppe_1100,setup_slack_ns,0.039771
+ppe_1100,step_cycles_over_bound,-16
+ppe_1100,step_time_ns,1894.36
+ppe_1100,synth_cells,58239
+ppe_1100,timed_endpoints,47302
+ppe_1100,wire_length_um,413276
 ppe_eco1,bench_idle_end_ns,22024
 ppe_eco1,bench_idle_start_ns,1024
 ppe_eco1,bench_lanes,2
