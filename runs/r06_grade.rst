@@ -29,6 +29,14 @@ correlator's running sum. So none of the fixes that the plan held ready
 (operand register duplication, sizing, a third multiplier stage) was needed,
 and the step keeps its latency.
 
+The tightest clock-gate enables are those of the bus's first stage, which
+``pt_in_valid`` drives. On layout E (``make grade-slack``) the worst had
+176.7 ps of slack at placement, with ideal clocks, and 73.6 ps after routing,
+where the gates' clock arrives about 100 ps ahead of the registers' mean from
+which the port budget counts. No other clock-gate enable is among the ten
+worst. On layouts A to D the enables were judged only through the flow's
+timing reports, where no endpoint failed.
+
 Drop
 ----
 
