@@ -108,3 +108,12 @@ macros, in um2.
      - 0
      - 13,977 (cells 10,386)
      - ``r07_grade_record.rst``
+   * - release 1.2, clean checkout
+     - routed, full sign-off of 1.0, 1.1 and the grade with the release bars
+     - +39.8 (sign-off, grade)
+     - 0
+     - +10.4 at FF (sign-off, grade)
+     - 0
+     - 0
+     - 13,977 (cells 10,386, grade)
+     - ``release_1.2.rst``
