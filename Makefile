@@ -60,10 +60,16 @@ ci:
 # out as a difference. The last step proves that every clock gate of the core opens in reset.
 FORMAL_BUILD ?= build/formal
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs l4-mutant-proofs
 mutant-proofs:
-	FORMAL_BUILD=$(FORMAL_BUILD) bash tests/mutants/prove.sh all
-	FORMAL_BUILD=$(FORMAL_BUILD) bash tests/mutants/reset_term.sh
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=design.json LANES=2 bash tests/mutants/prove.sh all
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=design.json LANES=2 bash tests/mutants/reset_term.sh
+
+# The four-lane derivative's survivors, on its patched copy of the sources.
+l4-mutant-proofs: FORMAL_BUILD = build/formal_l4
+l4-mutant-proofs: l4-src
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json LANES=4 bash tests/mutants/prove.sh @l4/mutants.txt
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json LANES=4 bash tests/mutants/reset_term.sh
 
 # SIGN-OFF
 # Rebuilds the 1.0 layout, the ECO and the 1.1 GHz grade from the sources, runs the sign-off command on
@@ -317,3 +323,77 @@ grade-views-commit: grade
 	cp $(GRADE_BUILD)/reports/scan_order.txt views/1100/ppe_scan_order.txt
 	@echo "netlist $(GRADE_BUILD)/views/ppe.v: $$(stat -c %s $(GRADE_BUILD)/views/ppe.v) bytes," \
 	  "sha256 $$(sha256sum $(GRADE_BUILD)/views/ppe.v | cut -d ' ' -f 1)"
+
+# FOUR-LANE DERIVATIVE
+# Release 1.1's function with LANES = 4 in its own outline, with spare cells. Its sources are the 1.1
+# copy with the derivative's standing patch, which sets the default of LANES to 4, and its flow
+# settings are its own.
+L4_BUILD ?= build/ppe_l4
+L4_SRC = $(L4_BUILD)/src
+L4_SETTINGS = flow_l4/settings.tcl
+L4_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard flow_l4/*.patch))
+
+.PHONY: l4-src l4
+l4-src:
+	$(call patched_copy,$(L4_SRC),$(L4_PATCHES))
+
+L4_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_SRC)/design.json"))["files"]))')
+L4_MAKE = $(MAKE) BUILD=$(L4_BUILD) RTL="$(L4_RTL)" LANES=4 FLOW_SETTINGS=$(L4_SETTINGS) \
+          VIEW_MODEL_MODES="func shift"
+
+l4: l4-src
+	$(L4_MAKE) layout $(L4_BUILD)/6_final.spef
+	$(MAKE) $(L4_BUILD)/reports/spare_list.txt
+
+# The own checks on the derivative's layout: its outline and 52% within one point, its spare islands,
+# the chains with the spare flops in them, and power with its own macro figures.
+L4_FLOORPLAN_SETTINGS = --settings flow/setup.tcl --settings $(L4_SETTINGS)
+
+.PHONY: l4-checks l4-ci-flow l4-equiv l4-drop-offsets l4-views-commit l4-image l4-slack
+l4-checks: l4
+	python3 scripts/check_floorplan.py --chains $(L4_FLOORPLAN_SETTINGS) --utilization-tolerance 0.01 \
+	  --def $(L4_BUILD)/6_final.def $(L4_BUILD)
+	python3 scripts/check_spares.py $(L4_FLOORPLAN_SETTINGS) --def $(L4_BUILD)/6_final.def $(L4_BUILD)
+	$(L4_MAKE) view-checks
+	python3 scripts/scan_shift_sim.py --def $(L4_BUILD)/6_final.def $(L4_BUILD)
+	$(L4_MAKE) xsim-rtl xsim-netlist gate-idle shares SHARES_NETLIST=$(L4_BUILD)/6_final.def
+	env BUILD=$(L4_BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py \
+	  --def $(L4_BUILD)/6_final.def --spef $(L4_BUILD)/6_final.spef --bench $(L4_SRC)/tb/ppe_tb.sv \
+	  --idle-from-figures --limits signoff/ppe_l4.limits.toml
+	$(L4_MAKE) clock-insertion
+
+# CI takes the derivative through placement with both equivalence proofs.
+l4-ci-flow: l4-src
+	$(L4_MAKE) ci-flow
+
+l4-equiv: l4-src
+	$(L4_MAKE) equiv
+
+l4-slack: l4
+	$(L4_MAKE) endpoint-slack SLACK_LAYOUT=$(L4_BUILD)/4_place SLACK_SPEF= SLACK_DIR=$(L4_BUILD)/slack_placed
+	$(L4_MAKE) endpoint-slack
+
+# The chip's rows of each net at four offsets across their pitch, VSS 20 um above VDD.
+L4_DROP_OFFSETS = 1.4 12.5 22.5 32.5
+
+l4-drop-offsets: l4
+	$(L4_MAKE) drop-offsets DROP_CONFIG=signoff/ppe_l4.toml DROP_OFFSETS="$(L4_DROP_OFFSETS)"
+
+# The routed derivative for the run record, 520 pixels wide in 256 colors.
+l4-image: l4
+	env QT_QPA_PLATFORM=offscreen BUILD=$(L4_BUILD) LAYOUT_DEF=$(L4_BUILD)/6_final.def LAYOUT_WIDTH=$(RECORD_WIDTH) \
+	  LAYOUT_IMAGE=$(L4_BUILD)/reports/6_final_record.png openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(L4_BUILD)/logs/6_final_record_image.log 2>&1 || { tail -n 30 $(L4_BUILD)/logs/6_final_record_image.log; exit 1; }
+	convert $(L4_BUILD)/reports/6_final_record.png -colors 256 PNG8:$(L4_BUILD)/reports/6_final_record.png
+
+# The spare list is written from the final layout with the views.
+$(L4_BUILD)/reports/spare_list.txt: $(L4_BUILD)/6_final.def scripts/spare_list.py
+	python3 scripts/spare_list.py $(L4_BUILD)/6_final.def --lef $(LEF) --out $@
+
+l4-views-commit: l4
+	mkdir -p views/l4
+	cp $(addprefix $(L4_BUILD)/views/,$(VIEW_FILES) $(foreach corner,SS TT FF,ppe_shift_$(corner).lib)) views/l4/
+	cp $(L4_BUILD)/reports/scan_order.txt views/l4/ppe_scan_order.txt
+	cp $(L4_BUILD)/reports/spare_list.txt views/l4/ppe_spares.txt
+	@echo "netlist $(L4_BUILD)/views/ppe.v: $$(stat -c %s $(L4_BUILD)/views/ppe.v) bytes," \
+	  "sha256 $$(sha256sum $(L4_BUILD)/views/ppe.v | cut -d ' ' -f 1)"

@@ -90,10 +90,21 @@ if {$column_top + $acc_height <= $core_uy} {
   set place(acc) [list $acc_x [expr {$core_uy - $acc_height}] MY]
 }
 set work_height [lindex $size(work0) 1]
-set place(work0) [list $east_x $core_ly R0]
-set place(work2) [list $east_x [expr {$core_ly + $work_height}] R0]
-set place(work1) [list $east_x [expr {$core_uy - 2 * $work_height}] R0]
-set place(work3) [list $east_x [expr {$core_uy - $work_height}] R0]
+if {$work_layout eq "spread"} {
+  # From the south, WORK0, WORK2, WORK1 and WORK3 stand with equal gaps between them.
+  set work_gap [expr {($core_uy - $core_ly - 4 * $work_height) / 3.0}]
+  if {$work_gap < $narrow_gap} {
+    error [format "the east column leaves %.1f um between WORK macros, under %.1f" $work_gap $narrow_gap]
+  }
+  foreach role {work0 work2 work1 work3} slot {0 1 2 3} {
+    set place($role) [list $east_x [expr {$core_ly + $slot * ($work_height + $work_gap)}] R0]
+  }
+} else {
+  set place(work0) [list $east_x $core_ly R0]
+  set place(work2) [list $east_x [expr {$core_ly + $work_height}] R0]
+  set place(work1) [list $east_x [expr {$core_uy - 2 * $work_height}] R0]
+  set place(work3) [list $east_x [expr {$core_uy - $work_height}] R0]
+}
 
 foreach role [lsort [array names macro_inst]] {
   lassign $place($role) x y orientation

@@ -24,6 +24,13 @@ if {$pin_view eq ""} {
 }
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+# Where the settings ask for them, the spare islands join the global placement here, so that their
+# flops are stitched into the chains below.
+if {$spare_share > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # SCAN CHAINS
 # The chains are stitched on the final global placement, and the pins are placed again to
 # follow them. A flop's clock is traced back through buffers and clock gates to its port.
@@ -249,9 +256,42 @@ report_design_area
 # CHECKS
 tee -file [file join $reports 4_place_setup.rpt] -quiet {check_setup -verbose}
 tee -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-if {[string trim $unconstrained] ne ""} {
-  puts $unconstrained
-  lappend failures "unconstrained endpoints"
+# In func, a spare island's clock gate is closed for good, so its flops launch nothing and capture
+# nothing: their own pins, the shift input that follows each of them and a scan output that one of
+# them ends are the only endpoints allowed to stay unconstrained.
+set spare_ends {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set spare_ends [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+    }
+  }
+  foreach load [[[$inst findITerm QN] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    dict set spare_ends [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"] 1
+    if {[string match scan_out*_buffer [[$load getInst] getName]]} {
+      foreach port [[[[$load getInst] findITerm Y] getNet] getBTerms] {
+        dict set spare_ends [$port getName] 1
+      }
+    }
+  }
+}
+set spare_unconstrained 0
+set other_unconstrained {}
+foreach line [split $unconstrained "\n"] {
+  set end [string trim $line]
+  if {$end eq "" || [string match Warning:* $end]} continue
+  if {[dict exists $spare_ends [string map {\\ {}} $end]]} {
+    incr spare_unconstrained
+  } else {
+    lappend other_unconstrained $end
+  }
+}
+puts "unconstrained endpoints at spare flops: $spare_unconstrained"
+if {[llength $other_unconstrained] > 0} {
+  puts [join $other_unconstrained "\n"]
+  lappend failures "[llength $other_unconstrained] unconstrained endpoints"
 }
 
 set block [ord::get_db_block]

@@ -11,6 +11,7 @@ set core_utilization 0.52        ;# cells, taps and macros over the core
 set core_aspect 1.5              ;# height over width
 set core_outline {125.334 187.920} ;# {width height} in um, frozen at RTL freeze: die 128.142 x 192.240 um
 set core_margin {1.404 2.16}     ;# die to core, on the site and row grids
+set work_layout pairs            ;# WORK macros in the east column: abutted pairs, or spread with equal gaps
 set macro_halo 2.0
 set macro_band 5.0               ;# interface registers along each macro pin edge
 set narrow_gap 14.0              ;# rows in a narrower gap get no taps
@@ -24,6 +25,9 @@ set signal_layers M2-M7
 
 # CLOCK TREES
 set clock_root_delay {}          ;# clock port and buffer cell, for each buffer ahead of a tree
+
+# SPARE CELLS
+set spare_share 0.0              ;# islands of spare cells, as a share of the cell area after global placement
 
 # TIMING REPAIR
 set keep_port_buffers 0          ;# hold the port buffers through repair
