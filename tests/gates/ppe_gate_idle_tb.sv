@@ -1,5 +1,26 @@
 `timescale 1ns / 1ps
 
+// LANE PROBE
+// The bench can't read LANES from the top while it is elaborated, so this probe is bound into the
+// top, where LANES is in scope.
+module ppe_gate_idle_lanes #(
+  parameter int LANES = 2
+) ();
+
+  logic [3:0] enable;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_probe
+    if (lane < LANES) begin : g_present
+      assign enable[lane] = g_lane[lane].u_lane_gate.en;
+    end else begin : g_absent
+      assign enable[lane] = 1'b0;
+    end
+  end
+
+endmodule
+
+bind ppe ppe_gate_idle_lanes #(.LANES(LANES)) u_gate_idle_lanes ();
+
 module ppe_gate_idle_tb;
 
   localparam logic [5:0]  NODE = 6'd37;
@@ -95,13 +116,18 @@ module ppe_gate_idle_tb;
 
   // GATE ENABLES
   // The engine gates come first and the loader gate is number 0. The list is kept by hand, so a
-  // gate added to the RTL must be added here too.
-  localparam int ENGINE_GATES = 29;
+  // gate added to the RTL must be added here too. Lanes 2 and 3 take engine slots 29 and 30, which
+  // stay unwatched at 2 lanes.
+  localparam int MAX_LANES = 4;
+  localparam int ENGINE_GATES = 27 + MAX_LANES;
   localparam int PT_GROUPS = 16;
   localparam int GATES = ENGINE_GATES + 2 * PT_GROUPS;
 
   logic [GATES-1:0] enable;
   string            gate_name [GATES];
+  bit               watched [GATES];
+  int               lanes;
+  int               engine_gates;
 
   assign enable[0]  = dut.u_loader_gate.en;
   assign enable[1]  = dut.u_capture_gate.en;
@@ -133,7 +159,15 @@ module ppe_gate_idle_tb;
   assign enable[27] = dut.u_work3_mem.u_write_gate.en;
   assign enable[28] = dut.u_work3_mem.u_read_gate.en;
 
+  for (genvar lane = 2; lane < MAX_LANES; lane++) begin : g_lane_enable
+    assign enable[27 + lane] = dut.u_gate_idle_lanes.enable[lane];
+  end
+
   initial begin
+    lanes = dut.u_gate_idle_lanes.LANES;
+    engine_gates = 27 + lanes;
+    foreach (watched[gate]) watched[gate] = 1'b1;
+
     gate_name[0]  = "u_loader_gate";
     gate_name[1]  = "u_capture_gate";
     gate_name[2]  = "g_lane[0].u_lane_gate";
@@ -155,6 +189,10 @@ module ppe_gate_idle_tb;
       gate_name[17 + 3*memory] = $sformatf("u_work%0d_mem.u_read_address_gate", memory);
       gate_name[18 + 3*memory] = $sformatf("u_work%0d_mem.u_write_gate", memory);
       gate_name[19 + 3*memory] = $sformatf("u_work%0d_mem.u_read_gate", memory);
+    end
+    for (int lane = 2; lane < MAX_LANES; lane++) begin
+      gate_name[27 + lane] = $sformatf("g_lane[%0d].u_lane_gate", lane);
+      watched[27 + lane] = lane < lanes;
     end
     for (int group = 0; group < PT_GROUPS; group++) begin
       gate_name[ENGINE_GATES + 2*group]     = $sformatf("u_passthru.g_group[%0d].u_stage1_gate", group);
@@ -197,11 +235,11 @@ module ppe_gate_idle_tb;
   always @(negedge core_clk) begin
     if (reset_watch)
       for (int gate = 0; gate < ENGINE_GATES; gate++)
-        if (enable[gate] === 1'b1) opened_in_reset[gate] = 1'b1;
+        if (watched[gate] && enable[gate] === 1'b1) opened_in_reset[gate] = 1'b1;
     if (core_watch) begin
       core_edges++;
       for (int gate = 0; gate < ENGINE_GATES; gate++)
-        if (enable[gate] !== 1'b0) gate_open(gate);
+        if (watched[gate] && enable[gate] !== 1'b0) gate_open(gate);
     end
     if (pt_watch) begin
       pt_edges++;
@@ -314,7 +352,7 @@ module ppe_gate_idle_tb;
     ring_write(REG_STEP_GAP, 32'd10);
     ring_write(REG_STATUS, 32'h8);
     ring_write(REG_CONTROL, 32'h2);
-    expect_read("ID", REG_ID, {24'h505045, 8'd2});
+    expect_read("ID", REG_ID, {24'h505045, 8'(lanes)});
     expect_read("NUM_STEPS", REG_NUM_STEPS, 32'd4);
     expect_read("STEP_GAP", REG_STEP_GAP, 32'd10);
     repeat (SETTLE_RING_CYCLES) @(negedge ring_clk);
@@ -329,7 +367,7 @@ module ppe_gate_idle_tb;
                  open_edges[gate], gate < ENGINE_GATES ? core_edges : pt_edges, first_open[gate]);
       end
     for (int gate = 0; gate < ENGINE_GATES; gate++)
-      if (!opened_in_reset[gate]) begin
+      if (watched[gate] && !opened_in_reset[gate]) begin
         errors++;
         $display("FAIL gate-idle: %s never opened during the core reset", gate_name[gate]);
       end
@@ -339,11 +377,12 @@ module ppe_gate_idle_tb;
       $display("PASS gate-idle: loader gate closed on %0d core edges after reset (%0d quiet, %0d with ring traffic)",
                core_edges, quiet_edges, core_edges - quiet_edges);
     if (errors == 0) begin
-      $display("PASS gate-idle: %0d engine gates closed on %0d core edges after reset", ENGINE_GATES, core_edges);
+      $display("PASS gate-idle: %0d engine gates closed on %0d core edges after reset", engine_gates, core_edges);
       $display("PASS gate-idle: %0d pass-through gates closed on %0d core edges with pt_in_valid low", 2 * PT_GROUPS,
                pt_edges);
     end else
-      $error("FAIL gate-idle: %0d failures, %0d of %0d gates open while idle", errors, failed_gates, GATES);
+      $error("FAIL gate-idle: %0d failures, %0d of %0d gates open while idle", errors, failed_gates,
+             engine_gates + 2 * PT_GROUPS);
     $finish;
   end
 
