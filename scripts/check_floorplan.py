@@ -28,10 +28,12 @@ SYNC_FIRST_STAGES = ["*stage1_q*"]
 REPEATERS = ["BUF*", "INV*", "CKINV*", "HB*"]
 
 
-def read_settings(path):
+def read_settings(*paths):
+    # A later file overrides an earlier one, as a grade's settings do the flow's.
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", Path(path).read_text(), re.M):
-        settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", Path(path).read_text(), re.M):
+            settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -73,7 +75,8 @@ def read_def(path, sizes):
     text = Path(path).read_text()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    design = {"die": [int(value) / scale for value in die.groups()], "components": {}, "pins": {}, "blockages": [], "nets": {}}
+    design = {"die": [int(value) / scale for value in die.groups()], "components": {}, "pins": {}, "blockages": [], "regions": {},
+              "nets": {}}
     rows = []
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M):
         site, x, y, count, step = match.group(1), *(int(value) for value in match.groups()[1:])
@@ -107,6 +110,9 @@ def read_def(path, sizes):
     for item in parts.get("BLOCKAGES", []):
         for rect in re.findall(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item, re.S):
             design["blockages"].append([int(value) / scale for value in rect])
+    for item in parts.get("REGIONS", []):
+        rects = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item.split(" + ")[0])
+        design["regions"][item.split()[1]] = [[int(value) / scale for value in rect] for rect in rects]
     for item in parts.get("NETS", []):
         name = item.split()[1]
         connections = item.split(" + ")[0]
@@ -142,14 +148,15 @@ def check_outline(design, settings):
     return passed, detail
 
 
-def check_utilization(floorplan, settings, sizes, maximum=None):
+def check_utilization(floorplan, settings, sizes, maximum=None, tolerance=0.02):
     x1, y1, x2, y2 = floorplan["core"]
     area = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan["components"].values())
     utilization = area / ((x2 - x1) * (y2 - y1))
     if maximum is not None:
         return utilization <= maximum, f"{100 * utilization:.1f}% at the floorplan, at most {100 * maximum:g}%"
     target = float(settings["core_utilization"])
-    return abs(utilization - target) <= 0.02, f"{100 * utilization:.1f}% at the floorplan against {100 * target:.0f}%"
+    points = f"{100 * tolerance:g} point" + ("" if 100 * tolerance == 1 else "s")
+    return abs(utilization - target) <= tolerance, f"{100 * utilization:.1f}% at the floorplan against {100 * target:.0f}% +- {points}"
 
 
 def macros_of(design, classes):
@@ -194,7 +201,26 @@ def check_pins(design):
     return not misses, f"{len(design['pins'])} pins, {len(misses)} misplaced" + (f", such as {misses[0]}" if misses else "")
 
 
-def check_macros(design, classes):
+def east_layout(macros, core, layout):
+    # Pairs abut at the south and north ends of the column; spread macros span it with equal gaps.
+    row = 0.27
+    boxes = [macros[role] for role in EAST_COLUMN]
+    gaps = [round(upper[1] - lower[3], 3) + 0.0 for lower, upper in zip(boxes, boxes[1:])]
+    misses = []
+    if boxes[0][1] - core[1] > row or core[3] - boxes[-1][3] > row:
+        misses.append("east column short of the core's south or north edge")
+    if layout == "pairs":
+        if abs(gaps[0]) > row or abs(gaps[2]) > row:
+            misses.append(f"east pairs apart by {gaps[0]:.3f} and {gaps[2]:.3f} um")
+    elif layout == "spread":
+        if max(gaps) - min(gaps) > row:
+            misses.append(f"east gaps of {', '.join(f'{gap:.3f}' for gap in gaps)} um")
+    else:
+        misses.append(f"work_layout '{layout}' unknown")
+    return misses
+
+
+def check_macros(design, classes, layout="pairs"):
     macros = macros_of(design, classes)
     x1, y1, x2, y2 = design["core"]
     site = 0.054
@@ -213,10 +239,11 @@ def check_macros(design, classes):
         heights = [macros[role][1] for role in roles if macros[role][0] - x1 < site or column == "east"]
         if heights != sorted(heights):
             misses.append(f"{column} column out of order")
+    misses += east_layout(macros, design["core"], layout)
     for role, box in macros.items():
         misses += [f"{role} overlaps {other}" for other, other_box in macros.items() if other < role and overlaps(box, other_box)]
     names = [f"{role} {box[4]} {box[0]:.3f} {box[1]:.3f}" for role, box in sorted(macros.items())]
-    return not misses, "; ".join(misses) if misses else ", ".join(names)
+    return not misses, "; ".join(misses) if misses else f"east column {layout}, " + ", ".join(names)
 
 
 def check_layers(design):
@@ -314,23 +341,26 @@ def main():
     parser.add_argument("build", nargs="?", default=os.environ.get("BUILD", str(ROOT / "build" / "ppe")))
     parser.add_argument("--def", dest="placed", help="placed DEF, by default BUILD/4_place.def")
     parser.add_argument("--floorplan-def", help="floorplan DEF, by default BUILD/2_floorplan.def")
-    parser.add_argument("--settings", default=str(ROOT / "flow" / "setup.tcl"))
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, repeated for a grade's or a derivative's overrides; by default flow/setup.tcl")
     parser.add_argument("--chains", action="store_true", help="the scan chains must be stitched")
     parser.add_argument("--utilization-max", type=float,
-                        help="upper bound on the utilization at the floorplan, in place of the settings' target +- 2 points")
+                        help="upper bound on the utilization at the floorplan, in place of the settings' target")
+    parser.add_argument("--utilization-tolerance", type=float, default=0.02,
+                        help="allowed distance of the utilization at the floorplan from the settings' target")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_settings(*(args.settings or [ROOT / "flow" / "setup.tcl"]))
     sizes, outputs, classes = read_lefs(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     placed = read_def(args.placed or os.path.join(args.build, "4_place.def"), sizes)
     floorplan = read_def(args.floorplan_def or os.path.join(args.build, "2_floorplan.def"), sizes)
 
     results = [
         ("outline", *check_outline(placed, settings)),
-        ("utilization", *check_utilization(floorplan, settings, sizes, args.utilization_max)),
+        ("utilization", *check_utilization(floorplan, settings, sizes, args.utilization_max, args.utilization_tolerance)),
         ("keep-outs", *check_keepouts(placed, settings, classes)),
         ("pins", *check_pins(placed)),
-        ("macros", *check_macros(placed, classes)),
+        ("macros", *check_macros(placed, classes, settings.get("work_layout", "pairs"))),
         ("layers", *check_layers(placed)),
     ]
     if args.chains:
