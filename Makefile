@@ -356,7 +356,8 @@ l4-checks: l4
 	python3 scripts/check_spares.py $(L4_FLOORPLAN_SETTINGS) --def $(L4_BUILD)/6_final.def $(L4_BUILD)
 	$(L4_MAKE) view-checks
 	python3 scripts/scan_shift_sim.py --def $(L4_BUILD)/6_final.def $(L4_BUILD)
-	$(L4_MAKE) xsim-rtl xsim-netlist gate-idle shares SHARES_NETLIST=$(L4_BUILD)/6_final.def
+	$(L4_MAKE) xsim-rtl xsim-netlist shares SHARES_NETLIST=$(L4_BUILD)/6_final.def
+	env BUILD=$(L4_BUILD) RTL="$(L4_RTL)" PLANTS=tests/gates/plants_l4.txt bash tests/gates/run.sh
 	env BUILD=$(L4_BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py \
 	  --def $(L4_BUILD)/6_final.def --spef $(L4_BUILD)/6_final.spef --bench $(L4_SRC)/tb/ppe_tb.sv \
 	  --idle-from-figures --limits signoff/ppe_l4.limits.toml
@@ -388,7 +389,7 @@ l4-image: l4
 
 # The spare list is written from the final layout with the views.
 $(L4_BUILD)/reports/spare_list.txt: $(L4_BUILD)/6_final.def scripts/spare_list.py
-	python3 scripts/spare_list.py $(L4_BUILD)/6_final.def --lef $(LEF) --out $@
+	python3 scripts/spare_list.py $(L4_BUILD)/6_final.def $(addprefix --lef ,$(LEF)) --out $@
 
 l4-views-commit: l4
 	mkdir -p views/l4

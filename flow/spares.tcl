@@ -183,3 +183,10 @@ puts $spare_note
 set channel [open [file join $build reports spare_cells.txt] w]
 puts $channel $spare_note
 close $channel
+
+# NETLIST WITH THE SPARES
+# The spare flops are registers that synthesis never saw, so the netlist written here, before the chains
+# are stitched, is the one that the final layout is proved equal to, register by register. The shared tie
+# of the shift inputs has its net's name, which Verilog can't hold twice, and goes with the stitching.
+[$block findInst scan_tie_low] rename scan_tie_low_cell
+write_verilog [file join $build 4_spares.v]
