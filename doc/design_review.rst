@@ -235,8 +235,10 @@ below is part of the grade as built.
      - serious
      - The grade's limit is 2.2% per rail, with the macros at 4.4 and 7.7 mW.
        The chip's M8 rule stays as in 1.0, and the margin comes from the
-       block's grid: M6 is 1.5 um wide within 40 um of the south and north
-       edges (0.544 um in 1.0).
+       block's grid: within 40 um of the south and north edges each net has
+       two M6 straps of 0.6 um in each M6 pitch (one of 0.544 um in 1.0). A
+       single strap of 1.5 um, the first fix tried (run r06, layout B),
+       broke M6's maximum width of 0.64 um.
      - the drop of the grade at four offsets of the chip's rows for each net
        (``make grade-drop-offsets``, run r07: 1.90% and 1.84% at the worst)
    * - G2

@@ -498,9 +498,10 @@ The grade keeps the floorplan, the macro positions, the pins and the supply
 pins of 1.1, and builds placement, clock tree and routing again. Its signal
 pins are placed from the 1.1 LEF (``views/1.1/ppe.lef``) rather than by the pin
 placer, so that the pin order and every pin's shape stay those of 1.1. Its
-power grid differs in one place: M6 is 1.5 um wide within 40 um of the south
-and north edges, against 0.544 um in 1.0. The block's share of the 3% drop
+power grid differs in one place: within 40 um of the south and north edges
+each net has two M6 straps of 0.6 um in each M6 pitch, against one of
+0.544 um in 1.0, since M6 may be at most 0.64 um wide. The block's share of the 3% drop
 from the bumps shrinks to 2.2%, because the chip's unchanged M8 grid carries
 1.1 times the current, and the WORK macros in the corners, fed from one chip
-row each, set the worst drop (run r06). The wider M6 spreads their current
+row each, set the worst drop (run r06). The added M6 spreads their current
 over more M7 straps and M6 to M7 vias.
