@@ -65,7 +65,8 @@ mutant-proofs:
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=design.json LANES=2 bash tests/mutants/prove.sh all
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=design.json LANES=2 bash tests/mutants/reset_term.sh
 
-# The four-lane derivative's survivors, on its patched copy of the sources.
+# The four-lane derivative's survivors, on its patched copy of the sources. Its prefix adder mutant
+# is expected to come out as a difference, which the bench misses.
 l4-mutant-proofs: FORMAL_BUILD = build/formal_l4
 l4-mutant-proofs: l4-src
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json LANES=4 bash tests/mutants/prove.sh @l4/mutants.txt
@@ -339,7 +340,12 @@ l4-src:
 
 L4_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_SRC)/design.json"))["files"]))')
 L4_MAKE = $(MAKE) BUILD=$(L4_BUILD) RTL="$(L4_RTL)" LANES=4 FLOW_SETTINGS=$(L4_SETTINGS) \
-          VIEW_MODEL_MODES="func shift"
+          VIEW_MODEL_MODES="func shift" VIEW_SDC_func=$(L4_BUILD)/views_func.sdc \
+          VIEW_SDC_shift=$(L4_BUILD)/views_shift.sdc
+
+# The derivative's views are written from each mode's constraints with the spare clock gates' lines.
+$(L4_BUILD)/views_%.sdc: constraints/%.sdc constraints/spares.sdc
+	cat $^ > $@
 
 l4: l4-src
 	$(L4_MAKE) layout $(L4_BUILD)/6_final.spef
@@ -357,11 +363,16 @@ l4-checks: l4
 	$(L4_MAKE) view-checks
 	python3 scripts/scan_shift_sim.py --def $(L4_BUILD)/6_final.def $(L4_BUILD)
 	$(L4_MAKE) xsim-rtl xsim-netlist shares SHARES_NETLIST=$(L4_BUILD)/6_final.def
-	env BUILD=$(L4_BUILD) RTL="$(L4_RTL)" PLANTS=tests/gates/plants_l4.txt bash tests/gates/run.sh
+	$(MAKE) l4-gate-idle
 	env BUILD=$(L4_BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py \
 	  --def $(L4_BUILD)/6_final.def --spef $(L4_BUILD)/6_final.spef --bench $(L4_SRC)/tb/ppe_tb.sv \
 	  --idle-from-figures --limits signoff/ppe_l4.limits.toml
 	$(L4_MAKE) clock-insertion
+
+# The idle clock gates at 4 lanes, with a lane-3 gate among the plants.
+.PHONY: l4-gate-idle
+l4-gate-idle: l4-src
+	env BUILD=$(L4_BUILD) RTL="$(L4_RTL)" PLANTS=tests/gates/plants_l4.txt bash tests/gates/run.sh
 
 # CI takes the derivative through placement with both equivalence proofs.
 l4-ci-flow: l4-src

@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-LINE = re.compile(r"(\S+) (\S+) registers (\d+) mean (-?\d+(?:\.\d+)?) ps")
+LINE = re.compile(r"(\S+) (\S+) registers (\d+) mean (-?\d+(?:\.\d+)?) ps(?: \(spare flip-flops without an edge \d+\))?")
 
 
 def read_insertion(path, corner):

@@ -32,7 +32,8 @@ read_spef $::env(LAYOUT_SPEF)
 # TREE SINKS
 # The sinks are those of the clock report: the rising-edge registers of each clock without the
 # macros and the clock gates, which the tree does not balance. Each counts midway between its early
-# and late arrival.
+# and late arrival. A spare flip-flop sits behind its island's clock gate, whose enable is tied low,
+# so it takes no edge in this mode and is counted apart.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -47,6 +48,7 @@ foreach clock [all_clocks] {
   set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
   set times {}
   set unclocked 0
+  set spares 0
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set inst [$pin instance]
     if {[dict exists $macros [get_full_name $inst]]} continue
@@ -60,7 +62,11 @@ foreach clock [all_clocks] {
     with_output_to_variable text [list report_arrival -scene [$scene name] -digits 4 $pin]
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-      incr unclocked
+      if {[string match spare_* [get_full_name $inst]]} {
+        incr spares
+      } else {
+        incr unclocked
+      }
       continue
     }
     lappend times [expr {($early + $late) / 2 - $rise}]
@@ -70,7 +76,11 @@ foreach clock [all_clocks] {
     exit 1
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  lappend lines [format "%s %s registers %d mean %.3f ps" [get_name $clock] $process [llength $times] $mean]
+  set line [format "%s %s registers %d mean %.3f ps" [get_name $clock] $process [llength $times] $mean]
+  if {$spares > 0} {
+    append line " (spare flip-flops without an edge $spares)"
+  }
+  lappend lines $line
 }
 
 set channel [open $path w]

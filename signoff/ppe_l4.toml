@@ -1,18 +1,20 @@
 include = "signoff/ppe_l4.limits.toml"
 design = "build/ppe_l4/src/design.json"
 
+# The spare flops are registers that the back end adds after global placement, so the netlist compared
+# with the final layout is the one written with them, before the chains are stitched.
 [files]
-synth = "build/ppe_l4/1_synth.v"
+synth = "build/ppe_l4/4_spares.v"
 def = "build/ppe_l4/6_final.def"
 gds = "build/ppe_l4/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/spares.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/spares.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
