@@ -505,3 +505,101 @@ from the bumps shrinks to 2.2%, because the chip's unchanged M8 grid carries
 1.1 times the current, and the WORK macros in the corners, fed from one chip
 row each, set the worst drop (run r06). The added M6 spreads their current
 over more M7 straps and M6 to M7 vias.
+
+Four-lane derivative
+--------------------
+
+The derivative ``ppe_l4`` is release 1.1's function and register map with
+``LANES`` = 4, at the specification's clocks, in an outline of its own with
+spare cells. It is a new part with its own LEF, not a drop-in for 1.x. The ID
+register's lane field reads 4 and REVISION stays 1. Its sources are the 1.1
+copy with one standing patch, ``flow_l4/lanes.patch``, which sets the default
+of ``LANES`` to 4, because sign-off elaborates the top with its defaults and
+the bench overrides no parameter. Its flow settings are
+``flow_l4/settings.tcl``.
+
+At 4 lanes each lane serves one stream, so a step takes one pass of stages 2
+to 8 instead of two. The bench measures 1,247 cycles a step against 1,400 at
+most, and 2,081 at 2 lanes.
+
+The outline was computed by the floorplan from the derivative's first
+synthesis and frozen then, by the rule of 1.0: 1.5 times as tall as wide at
+52% utilization, with the core height a multiple of 2.16 um.
+
+=========================  =================================
+item                       derivative
+=========================  =================================
+first synthesis            62,291 cells, 12,267 registers
+cell area                  9,385.1 um2
+macro area                 3,591.5 um2 (the seven macros)
+taps and end caps          2,931 cells, about 85 um2
+core                       129.654 x 194.400 um
+die                        132.462 x 198.720 um (26,323 um2)
+utilization at floorplan   51.8% (52% within one point)
+=========================  =================================
+
+The floorplan keeps 1.0's topology: CAP, SPEC and ACC in the west column
+facing east, the four WORK macros in the east column facing west, and the pins
+on the specification's edges, with the bus bit by bit at the same height west
+and east. At 4 lanes lane k reads and writes WORK k alone and sits in that
+macro's interface band, so the east column's macros stand apart with equal
+gaps of 20.0 um (``work_layout spread``) instead of in two abutted pairs.
+The gaps are wider than the 14 um under which rows lose their taps. The
+column keeps 1.0's order from the south, WORK0, WORK2, WORK1 and WORK3. At 4
+lanes the order is free: every lane feeds both correlators and SPEC alike and
+the loader writes all four macros, so no order shortens a path, and 1.0's
+order keeps the floorplan script and its check one for all three layouts.
+
+The power grid starts from the grade's: within 40 um of the south and north
+edges each net has two M6 straps of 0.6 um in each M6 pitch, and M7 fill
+reaches two pitches into the cells beside the WORK macros. The four lanes draw
+about 1.1 to 1.15 times 1.0's current from the same chip grid, so the block
+keeps 2.2% of the drop per rail.
+
+Spare cells
+~~~~~~~~~~~
+
+Islands of spare cells for later metal-only fixes are placed after global
+placement and before the chains are stitched (``flow/spares.tcl``). Every
+island holds the same mix in one row of 7.83 um:
+
+=============  =====  ==================================================
+cell           count  connection
+=============  =====  ==================================================
+TIELOx1        1      its output ties every input below
+NAND2x1        2      inputs tied low, output open
+NOR2x1         2      inputs tied low, output open
+INVx2          2      input tied low, output open
+BUFx2          2      input tied low, output open
+XOR2x1         1      inputs tied low, output open
+AOI22x1        1      inputs tied low, output open
+OAI22x1        1      inputs tied low, output open
+ICGx1          1      clock from ``core_clk``, enable tied low, test
+                      enable on ``scan_en``
+SDFHx1         2      clocked by the island's gate, D tied low, SE on
+                      ``scan_en``, stitched into the chains
+=============  =====  ==================================================
+
+The islands stand on a regular grid over the core that skips the macros with
+their halos, the interface bands and the blockages. The grid's pitch starts
+where the asked share (1.5% of the cell area at insertion) would fill the free
+area evenly and shrinks until its free points hold that many islands, and
+every free point of that grid takes an island. The derivative has 85 islands
+on a 14.4 x 15.0 um grid, 1,275 cells and 179.7 um2, which is 1.72% of the
+cell area at insertion and 1.60% of the final standard cells. The spare flops
+are in the chains, so the block stays full scan, and behind their island's
+gate, so they count as gated and stay quiet. ``make l4`` lists their names
+and places in ``reports/spare_list.txt`` of its build folder.
+
+Two consequences for sign-off follow from the spares. The spare flops are
+registers that synthesis never saw, so the netlist written with them, before
+the chains are stitched (``4_spares.v``), is the netlist that the final layout
+is proved equal to, and the RTL comparison covers the rest. The timer takes a
+gate whose enable is tied low as closed for good, in shift even with its test
+enable held high, which would leave the spare flops and the scan paths
+through them untimed. ``constraints/spares.sdc`` therefore times the spare
+enables as free, so every path through a spare flop is checked as if its gate
+could open. The tied enable pins themselves are reached by no path, and
+sign-off's constrained check counts them as 85 unconstrained endpoints in each
+mode. That item is still open. Without the file the check finds 155
+unconstrained scan inputs behind the spare flops instead.
