@@ -1,11 +1,14 @@
 #!/bin/bash
 set -uo pipefail
-# Runs from the repository root. Each argument names a mutant of this folder, such as open/NAME, and
-# "all" runs those directly in it. Proofs under open/ are still undecided.
+# Runs from the repository root. Each argument names a mutant of this folder, such as open/NAME, "all"
+# runs those directly in it, and @LIST runs the mutants named in the file LIST of this folder. Proofs
+# under open/ are still undecided. DESIGN and LANES select a patched copy of the RTL and its lane count.
 here=tests/mutants
 work_root=${FORMAL_BUILD:-build/formal}
 limit=${PROOF_SECONDS:-600}
-design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+design=${DESIGN:-design.json}
+lanes=${LANES:-2}
+design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 
 # TOOLS
 for tool in yosys yosys-abc python3 timeout; do
@@ -19,6 +22,13 @@ names=("$@")
 if [ "${names[0]:-all}" = all ]; then
   names=()
   for file in $here/*.sed; do names+=("$(basename "$file" .sed)"); done
+elif [ "${names[0]:0:1}" = @ ]; then
+  list=$here/${names[0]:1}
+  if [ ! -f "$list" ]; then
+    echo "FAIL mutant proofs: no list $list"
+    exit 1
+  fi
+  names=($(sed 's/#.*//' "$list"))
 fi
 if [ ${#names[@]} -eq 0 ]; then
   echo "FAIL mutant proofs: no mutant in $here"
@@ -83,16 +93,25 @@ prove() {
   fi
 
   # MUTANT
-  # A mutant may edit several files, each section headed by the name of its file.
-  local target section=0
+  # A mutant may edit several files, each section headed by the name of its file. The section applies
+  # to the file of the design whose path ends in that name, so that it also lands in a patched copy.
+  local target source section=0
   for target in $(sed -n 's/^# *\(rtl\/[^ ]*\)$/\1/p' "$mutant"); do
     section=$((section + 1))
+    source=
+    for file in $design_files; do
+      case $file in "$target" | */"$target") source=$file ;; esac
+    done
+    if [ -z "$source" ]; then
+      echo "FAIL mutant $name: no file of $design matches $target"
+      return 1
+    fi
     awk -v want="$section" '/^# *rtl\// {count++} count == want' "$mutant" > "$work/part$section.sed"
-    if ! sed -f "$work/part$section.sed" "$target" > "$work/gate/$target"; then
+    if ! sed -f "$work/part$section.sed" "$source" > "$work/gate/$target"; then
       echo "FAIL mutant $name: its section for $target does not apply"
       return 1
     fi
-    if cmp -s "$target" "$work/gate/$target"; then
+    if cmp -s "$source" "$work/gate/$target"; then
       echo "FAIL mutant $name: its section for $target changes nothing"
       return 1
     fi
@@ -110,9 +129,9 @@ prove() {
   # which leaves each gate's latch open, as it is before every edge.
   local files
   for copy in gold gate; do
-    files=$(for file in $design_files; do echo "$work/$copy/$file"; done)
+    files=$(for file in $design_files; do echo "$work/$copy/rtl/$(basename "$file")"; done)
     yosys -q -l "$work/$copy.log" -p "
-      read_slang --keep-hierarchy -G LANES=2 --top ppe $(echo $files) tb/cells/*.v $work/$copy/macros/*.v
+      read_slang --keep-hierarchy -G LANES=$lanes --top ppe $(echo $files) tb/cells/*.v $work/$copy/macros/*.v
       hierarchy -top ppe
       proc
       opt_clean
@@ -188,6 +207,8 @@ prove() {
   fi
 
   # MITER
+  # Flattening leaves undefined values on wire bits that the region drives but never reads, such as
+  # the top carries of a prefix adder, and those become free values like any other.
   (cd "$work" && yosys -q -l miter.log -p "
       read_rtlil gold.il
       rename region gold
@@ -195,6 +216,7 @@ prove() {
       rename region gate
       miter -equiv -flatten gold gate miter
       hierarchy -top miter
+      setundef -anyseq
       opt_clean
       write_rtlil miter.il" > /dev/null 2>&1) || { echo "FAIL mutant $name: miter, see $work/miter.log"; return 1; }
   python3 $here/rtlil.py start "$work/miter.il" "$work/start.il" $resets > "$work/start.log" 2>&1 || {

@@ -1,8 +1,11 @@
 #!/bin/bash
 set -uo pipefail
-# Runs from the repository root.
+# Runs from the repository root. DESIGN and LANES select a patched copy of the RTL and its lane count.
 work=${FORMAL_BUILD:-build/formal}/reset_term
-design_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+design=${DESIGN:-design.json}
+lanes=${LANES:-2}
+design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+top_file=$(for file in $design_files; do case $file in */ppe.sv | ppe.sv) echo "$file" ;; esac; done)
 if ! command -v yosys > /dev/null; then
   echo "FAIL reset term: yosys not found"
   exit 1
@@ -14,10 +17,14 @@ mkdir -p "$work/original/rtl" "$work/removed/rtl"
 # No register behind the loader gate has a reset, so the outputs and the four-state simulation are
 # the same without the term. The check therefore proves the rule itself on every gate of the core.
 for copy in original removed; do cp $design_files "$work/$copy/rtl/"; done
-sed '/u_loader_gate (/,/);/s/\.en      (loader_clock_enable | core_rst)/.en      (loader_clock_enable)/' rtl/ppe.sv \
+if [ -z "$top_file" ]; then
+  echo "FAIL reset term: no ppe.sv in $design"
+  exit 1
+fi
+sed '/u_loader_gate (/,/);/s/\.en      (loader_clock_enable | core_rst)/.en      (loader_clock_enable)/' "$top_file" \
   > "$work/removed/rtl/ppe.sv"
-if cmp -s rtl/ppe.sv "$work/removed/rtl/ppe.sv"; then
-  echo "FAIL reset term: the loader gate's enable is not as expected in rtl/ppe.sv"
+if cmp -s "$top_file" "$work/removed/rtl/ppe.sv"; then
+  echo "FAIL reset term: the loader gate's enable is not as expected in $top_file"
   exit 1
 fi
 
@@ -26,10 +33,10 @@ fi
 check() {
   local copy=$1
   local files
-  files=$(for file in $design_files; do echo "$work/$copy/$file"; done)
+  files=$(for file in $design_files; do echo "$work/$copy/rtl/$(basename "$file")"; done)
   yosys -q -l "$work/$copy.list.log" -p "
     read_verilog -sv -lib tb/cells/*.v tb/macros/*.v
-    read_slang --keep-hierarchy -G LANES=2 --top ppe $(echo $files)
+    read_slang --keep-hierarchy -G LANES=$lanes --top ppe $(echo $files)
     hierarchy -top ppe
     proc
     flatten
@@ -43,7 +50,7 @@ check() {
   fi
   {
     echo "read_verilog -sv -lib tb/cells/*.v tb/macros/*.v"
-    echo "read_slang --keep-hierarchy -G LANES=2 --top ppe $(echo $files)"
+    echo "read_slang --keep-hierarchy -G LANES=$lanes --top ppe $(echo $files)"
     echo "hierarchy -top ppe"
     echo "proc"
     echo "flatten"
