@@ -66,11 +66,12 @@ mutant-proofs:
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=design.json LANES=2 bash tests/mutants/reset_term.sh
 
 # The four-lane derivative's survivors, on its patched copy of the sources. Its prefix adder mutant
-# is expected to come out as a difference, which the bench misses.
+# must come out as a difference, which the bench misses, and the adder check then reports it.
 l4-mutant-proofs: FORMAL_BUILD = build/formal_l4
 l4-mutant-proofs: l4-src
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json LANES=4 bash tests/mutants/prove.sh @l4/mutants.txt
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json LANES=4 bash tests/mutants/reset_term.sh
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json bash tests/mutants/adder_sum.sh
 
 # SIGN-OFF
 # Rebuilds the 1.0 layout, the ECO and the 1.1 GHz grade from the sources, runs the sign-off command on
