@@ -344,8 +344,8 @@ L4_MAKE = $(MAKE) BUILD=$(L4_BUILD) RTL="$(L4_RTL)" LANES=4 FLOW_SETTINGS=$(L4_S
           VIEW_MODEL_MODES="func shift" VIEW_SDC_func=$(L4_BUILD)/views_func.sdc \
           VIEW_SDC_shift=$(L4_BUILD)/views_shift.sdc
 
-# The derivative's views are written from each mode's constraints with the spare clock gates' lines.
-$(L4_BUILD)/views_%.sdc: constraints/%.sdc constraints/spares.sdc
+# The derivative's views are written from each mode's constraints with its spare cells' lines.
+$(L4_BUILD)/views_%.sdc: constraints/%.sdc constraints/spares_%.sdc
 	cat $^ > $@
 
 l4: l4-src

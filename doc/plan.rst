@@ -594,12 +594,15 @@ and places in ``reports/spare_list.txt`` of its build folder.
 Two consequences for sign-off follow from the spares. The spare flops are
 registers that synthesis never saw, so the netlist written with them, before
 the chains are stitched (``4_spares.v``), is the netlist that the final layout
-is proved equal to, and the RTL comparison covers the rest. The timer takes a
-gate whose enable is tied low as closed for good, in shift even with its test
-enable held high, which would leave the spare flops and the scan paths
-through them untimed. ``constraints/spares.sdc`` therefore times the spare
-enables as free, so every path through a spare flop is checked as if its gate
-could open. The tied enable pins themselves are reached by no path, and
-sign-off's constrained check counts them as 85 unconstrained endpoints in each
-mode. That item is still open. Without the file the check finds 155
-unconstrained scan inputs behind the spare flops instead.
+is proved equal to, and the RTL comparison covers the rest. The spare gates
+also need one line of constraints in each mode. In functional operation a
+spare gate stays closed, so its flops never clock, and the scan inputs and
+three scan outputs that follow a spare flop have no timed path. Without
+further lines sign-off's constrained check finds 155 such endpoints.
+``constraints/spares_func.sdc`` takes the spare flops' outputs as constant in
+that mode, which they are. In shift the gate is open through its test
+enable, but the timer evaluates its output as stuck low while the enable is
+tied low. ``constraints/spares_shift.sdc`` takes the gate outputs as free, so
+every shift path through a spare flop is timed. Taking the tied enables as
+free instead, the first form, left them as 85 endpoints that no path reaches
+in each mode.

@@ -47,8 +47,7 @@ step "grade floorplan and scan targets" python3 scripts/check_floorplan.py --cha
 step "grade early sign-off on the placed design" signoff run signoff/ppe_1100.toml --early "$grade_build/4_place.def"
 
 # The four-lane derivative: its bench at 4 lanes, its idle gates, its flow through placement with both
-# proofs, its outline at 52% within one point and its spare islands. Its early sign-off is left out
-# while it fails: the spare gates' tied enables are unconstrained endpoints, an open item.
+# proofs, its outline at 52% within one point, its spare islands and its early sign-off.
 l4_build=build/ppe_l4
 l4_settings=(--settings flow/setup.tcl --settings flow_l4/settings.tcl)
 step "derivative sources" make l4-src
@@ -60,6 +59,7 @@ step "derivative floorplan and scan targets" \
   python3 scripts/check_floorplan.py --chains "${l4_settings[@]}" --utilization-tolerance 0.01 "$l4_build"
 step "derivative spare islands" \
   python3 scripts/check_spares.py "${l4_settings[@]}" --def "$l4_build/4_place.def" "$l4_build"
+step "derivative early sign-off on the placed design" signoff run signoff/ppe_l4.toml --early "$l4_build/4_place.def"
 
 for name in "${failures[@]}"; do
   echo "FAILED: $name"

@@ -10,11 +10,11 @@ gds = "build/ppe_l4/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/spares.sdc"]
+sdc = ["constraints/func.sdc", "constraints/spares_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/spares.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/spares_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
