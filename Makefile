@@ -74,19 +74,20 @@ l4-mutant-proofs: l4-src
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json bash tests/mutants/adder_sum.sh
 
 # SIGN-OFF
-# Rebuilds the 1.0 layout, the ECO and the 1.1 GHz grade from the sources, runs the sign-off command on
-# all three and the project's own checks on every layout beside it. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and the release target runs the release bars.
+# Rebuilds the 1.0 layout, the ECO, the 1.1 GHz grade and the four-lane derivative from the sources,
+# runs the sign-off command on all four and the project's own checks on every layout beside it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and the release target runs the release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks release
-signoff: layout eco1 grade
+signoff: layout eco1 grade l4
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) own-checks eco1-checks grade-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks eco1-checks grade-checks l4-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_1100.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ppe_l4.toml $(SIGNOFF_FLAGS) || status=1; \
 	if wait $$checks; then echo "own checks: PASS"; else echo "own checks: FAIL ($(BUILD)/logs/own_checks.log)"; status=1; fi; \
 	grep -h '^\(PASS\|FAIL\)' $(BUILD)/logs/own_checks.log; \
 	exit $$status
@@ -344,8 +345,12 @@ L4_MAKE = $(MAKE) BUILD=$(L4_BUILD) RTL="$(L4_RTL)" LANES=4 FLOW_SETTINGS=$(L4_S
           VIEW_MODEL_MODES="func shift" VIEW_SDC_func=$(L4_BUILD)/views_func.sdc \
           VIEW_SDC_shift=$(L4_BUILD)/views_shift.sdc
 
-# The derivative's views are written from each mode's constraints with its spare cells' lines.
-$(L4_BUILD)/views_%.sdc: constraints/%.sdc constraints/spares_%.sdc
+# The derivative's views are written from each mode's constraints with its spare cells' lines. The
+# functional views take the spare gates as free, so that every scan port keeps its arcs.
+$(L4_BUILD)/views_func.sdc: constraints/func.sdc constraints/spares_views.sdc
+	cat $^ > $@
+
+$(L4_BUILD)/views_shift.sdc: constraints/shift.sdc constraints/spares_shift.sdc
 	cat $^ > $@
 
 l4: l4-src

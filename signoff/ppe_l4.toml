@@ -45,7 +45,7 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # Written by scripts/feed_points.py from the final layout: the crossings of the
 # chip's M8 straps, 40 um apart for each net, with our M7 supply straps. The rows
-# sit where the drop was worst over the pitch: VDD 1.4 um and VSS 32.5 um above
+# sit where the drop was worst over the pitch: VDD 1.4 um and VSS 12.5 um above
 # the south edge, plus multiples of 40 um.
 sources.VDD = [
   ["M7", 4.624, 41.400], ["M7", 4.624, 81.400], ["M7", 4.624, 121.400], ["M7", 4.624, 161.400],
@@ -80,44 +80,44 @@ sources.VDD = [
   ["M7", 125.584, 41.400], ["M7", 125.584, 81.400], ["M7", 125.584, 121.400], ["M7", 125.584, 161.400],
 ]
 sources.VSS = [
-  ["M7", 3.536, 32.500], ["M7", 3.536, 72.500], ["M7", 3.536, 112.500], ["M7", 3.536, 152.500],
-  ["M7", 3.536, 192.500], ["M7", 5.712, 32.500], ["M7", 5.712, 72.500], ["M7", 5.712, 112.500],
-  ["M7", 5.712, 152.500], ["M7", 5.712, 192.500], ["M7", 7.888, 32.500], ["M7", 7.888, 72.500],
-  ["M7", 7.888, 112.500], ["M7", 7.888, 152.500], ["M7", 7.888, 192.500], ["M7", 10.064, 32.500],
-  ["M7", 10.064, 72.500], ["M7", 10.064, 112.500], ["M7", 10.064, 152.500], ["M7", 10.064, 192.500],
-  ["M7", 12.176, 32.500], ["M7", 12.176, 72.500], ["M7", 12.176, 112.500], ["M7", 12.176, 152.500],
-  ["M7", 12.176, 192.500], ["M7", 14.352, 32.500], ["M7", 14.352, 72.500], ["M7", 14.352, 112.500],
-  ["M7", 14.352, 152.500], ["M7", 14.352, 192.500], ["M7", 16.528, 32.500], ["M7", 16.528, 72.500],
-  ["M7", 16.528, 112.500], ["M7", 16.528, 152.500], ["M7", 16.528, 192.500], ["M7", 18.704, 32.500],
-  ["M7", 18.704, 72.500], ["M7", 18.704, 112.500], ["M7", 18.704, 152.500], ["M7", 18.704, 192.500],
-  ["M7", 20.816, 32.500], ["M7", 20.816, 72.500], ["M7", 20.816, 112.500], ["M7", 20.816, 152.500],
-  ["M7", 20.816, 192.500], ["M7", 29.456, 32.500], ["M7", 29.456, 72.500], ["M7", 29.456, 112.500],
-  ["M7", 29.456, 152.500], ["M7", 29.456, 192.500], ["M7", 38.096, 32.500], ["M7", 38.096, 72.500],
-  ["M7", 38.096, 112.500], ["M7", 38.096, 152.500], ["M7", 38.096, 192.500], ["M7", 46.736, 32.500],
-  ["M7", 46.736, 72.500], ["M7", 46.736, 112.500], ["M7", 46.736, 152.500], ["M7", 46.736, 192.500],
-  ["M7", 55.376, 32.500], ["M7", 55.376, 72.500], ["M7", 55.376, 112.500], ["M7", 55.376, 152.500],
-  ["M7", 55.376, 192.500], ["M7", 64.016, 32.500], ["M7", 64.016, 72.500], ["M7", 64.016, 112.500],
-  ["M7", 64.016, 152.500], ["M7", 64.016, 192.500], ["M7", 72.656, 32.500], ["M7", 72.656, 72.500],
-  ["M7", 72.656, 112.500], ["M7", 72.656, 152.500], ["M7", 72.656, 192.500], ["M7", 81.296, 32.500],
-  ["M7", 81.296, 72.500], ["M7", 81.296, 112.500], ["M7", 81.296, 152.500], ["M7", 81.296, 192.500],
-  ["M7", 89.936, 32.500], ["M7", 89.936, 72.500], ["M7", 89.936, 112.500], ["M7", 89.936, 152.500],
-  ["M7", 89.936, 192.500], ["M7", 98.576, 32.500], ["M7", 98.576, 72.500], ["M7", 98.576, 112.500],
-  ["M7", 98.576, 152.500], ["M7", 98.576, 192.500], ["M7", 100.752, 32.500], ["M7", 100.752, 72.500],
-  ["M7", 100.752, 112.500], ["M7", 100.752, 152.500], ["M7", 100.752, 192.500], ["M7", 102.928, 32.500],
-  ["M7", 102.928, 72.500], ["M7", 102.928, 112.500], ["M7", 102.928, 152.500], ["M7", 102.928, 192.500],
-  ["M7", 105.104, 32.500], ["M7", 105.104, 72.500], ["M7", 105.104, 112.500], ["M7", 105.104, 152.500],
-  ["M7", 105.104, 192.500], ["M7", 107.216, 32.500], ["M7", 107.216, 72.500], ["M7", 107.216, 112.500],
-  ["M7", 107.216, 152.500], ["M7", 107.216, 192.500], ["M7", 109.392, 32.500], ["M7", 109.392, 72.500],
-  ["M7", 109.392, 112.500], ["M7", 109.392, 152.500], ["M7", 109.392, 192.500], ["M7", 111.568, 32.500],
-  ["M7", 111.568, 72.500], ["M7", 111.568, 112.500], ["M7", 111.568, 152.500], ["M7", 111.568, 192.500],
-  ["M7", 113.744, 32.500], ["M7", 113.744, 72.500], ["M7", 113.744, 112.500], ["M7", 113.744, 152.500],
-  ["M7", 113.744, 192.500], ["M7", 115.856, 32.500], ["M7", 115.856, 72.500], ["M7", 115.856, 112.500],
-  ["M7", 115.856, 152.500], ["M7", 115.856, 192.500], ["M7", 118.032, 32.500], ["M7", 118.032, 72.500],
-  ["M7", 118.032, 112.500], ["M7", 118.032, 152.500], ["M7", 118.032, 192.500], ["M7", 120.208, 32.500],
-  ["M7", 120.208, 72.500], ["M7", 120.208, 112.500], ["M7", 120.208, 152.500], ["M7", 120.208, 192.500],
-  ["M7", 122.384, 32.500], ["M7", 122.384, 72.500], ["M7", 122.384, 112.500], ["M7", 122.384, 152.500],
-  ["M7", 122.384, 192.500], ["M7", 124.496, 32.500], ["M7", 124.496, 72.500], ["M7", 124.496, 112.500],
-  ["M7", 124.496, 152.500], ["M7", 124.496, 192.500],
+  ["M7", 3.536, 12.500], ["M7", 3.536, 52.500], ["M7", 3.536, 92.500], ["M7", 3.536, 132.500],
+  ["M7", 3.536, 172.500], ["M7", 5.712, 12.500], ["M7", 5.712, 52.500], ["M7", 5.712, 92.500],
+  ["M7", 5.712, 132.500], ["M7", 5.712, 172.500], ["M7", 7.888, 12.500], ["M7", 7.888, 52.500],
+  ["M7", 7.888, 92.500], ["M7", 7.888, 132.500], ["M7", 7.888, 172.500], ["M7", 10.064, 12.500],
+  ["M7", 10.064, 52.500], ["M7", 10.064, 92.500], ["M7", 10.064, 132.500], ["M7", 10.064, 172.500],
+  ["M7", 12.176, 12.500], ["M7", 12.176, 52.500], ["M7", 12.176, 92.500], ["M7", 12.176, 132.500],
+  ["M7", 12.176, 172.500], ["M7", 14.352, 12.500], ["M7", 14.352, 52.500], ["M7", 14.352, 92.500],
+  ["M7", 14.352, 132.500], ["M7", 14.352, 172.500], ["M7", 16.528, 12.500], ["M7", 16.528, 52.500],
+  ["M7", 16.528, 92.500], ["M7", 16.528, 132.500], ["M7", 16.528, 172.500], ["M7", 18.704, 12.500],
+  ["M7", 18.704, 52.500], ["M7", 18.704, 92.500], ["M7", 18.704, 132.500], ["M7", 18.704, 172.500],
+  ["M7", 20.816, 12.500], ["M7", 20.816, 52.500], ["M7", 20.816, 92.500], ["M7", 20.816, 132.500],
+  ["M7", 20.816, 172.500], ["M7", 29.456, 12.500], ["M7", 29.456, 52.500], ["M7", 29.456, 92.500],
+  ["M7", 29.456, 132.500], ["M7", 29.456, 172.500], ["M7", 38.096, 12.500], ["M7", 38.096, 52.500],
+  ["M7", 38.096, 92.500], ["M7", 38.096, 132.500], ["M7", 38.096, 172.500], ["M7", 46.736, 12.500],
+  ["M7", 46.736, 52.500], ["M7", 46.736, 92.500], ["M7", 46.736, 132.500], ["M7", 46.736, 172.500],
+  ["M7", 55.376, 12.500], ["M7", 55.376, 52.500], ["M7", 55.376, 92.500], ["M7", 55.376, 132.500],
+  ["M7", 55.376, 172.500], ["M7", 64.016, 12.500], ["M7", 64.016, 52.500], ["M7", 64.016, 92.500],
+  ["M7", 64.016, 132.500], ["M7", 64.016, 172.500], ["M7", 72.656, 12.500], ["M7", 72.656, 52.500],
+  ["M7", 72.656, 92.500], ["M7", 72.656, 132.500], ["M7", 72.656, 172.500], ["M7", 81.296, 12.500],
+  ["M7", 81.296, 52.500], ["M7", 81.296, 92.500], ["M7", 81.296, 132.500], ["M7", 81.296, 172.500],
+  ["M7", 89.936, 12.500], ["M7", 89.936, 52.500], ["M7", 89.936, 92.500], ["M7", 89.936, 132.500],
+  ["M7", 89.936, 172.500], ["M7", 98.576, 12.500], ["M7", 98.576, 52.500], ["M7", 98.576, 92.500],
+  ["M7", 98.576, 132.500], ["M7", 98.576, 172.500], ["M7", 100.752, 12.500], ["M7", 100.752, 52.500],
+  ["M7", 100.752, 92.500], ["M7", 100.752, 132.500], ["M7", 100.752, 172.500], ["M7", 102.928, 12.500],
+  ["M7", 102.928, 52.500], ["M7", 102.928, 92.500], ["M7", 102.928, 132.500], ["M7", 102.928, 172.500],
+  ["M7", 105.104, 12.500], ["M7", 105.104, 52.500], ["M7", 105.104, 92.500], ["M7", 105.104, 132.500],
+  ["M7", 105.104, 172.500], ["M7", 107.216, 12.500], ["M7", 107.216, 52.500], ["M7", 107.216, 92.500],
+  ["M7", 107.216, 132.500], ["M7", 107.216, 172.500], ["M7", 109.392, 12.500], ["M7", 109.392, 52.500],
+  ["M7", 109.392, 92.500], ["M7", 109.392, 132.500], ["M7", 109.392, 172.500], ["M7", 111.568, 12.500],
+  ["M7", 111.568, 52.500], ["M7", 111.568, 92.500], ["M7", 111.568, 132.500], ["M7", 111.568, 172.500],
+  ["M7", 113.744, 12.500], ["M7", 113.744, 52.500], ["M7", 113.744, 92.500], ["M7", 113.744, 132.500],
+  ["M7", 113.744, 172.500], ["M7", 115.856, 12.500], ["M7", 115.856, 52.500], ["M7", 115.856, 92.500],
+  ["M7", 115.856, 132.500], ["M7", 115.856, 172.500], ["M7", 118.032, 12.500], ["M7", 118.032, 52.500],
+  ["M7", 118.032, 92.500], ["M7", 118.032, 132.500], ["M7", 118.032, 172.500], ["M7", 120.208, 12.500],
+  ["M7", 120.208, 52.500], ["M7", 120.208, 92.500], ["M7", 120.208, 132.500], ["M7", 120.208, 172.500],
+  ["M7", 122.384, 12.500], ["M7", 122.384, 52.500], ["M7", 122.384, 92.500], ["M7", 122.384, 132.500],
+  ["M7", 122.384, 172.500], ["M7", 124.496, 12.500], ["M7", 124.496, 52.500], ["M7", 124.496, 92.500],
+  ["M7", 124.496, 132.500], ["M7", 124.496, 172.500],
 ]
 
 [[timing.port]]
