@@ -117,3 +117,12 @@ macros, in um2.
      - 0
      - 13,977 (cells 10,386, grade)
      - ``release_1.2.rst``
+   * - r08, the four-lane derivative, working tree
+     - routed, full sign-off of the derivative
+     - +39.0 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0
+     - 0
+     - 14,837 (cells 11,246)
+     - ``r08_derivative.rst``

@@ -72,3 +72,28 @@ ppe_eco1,step_cycles_over_bound,-19
 ppe_eco1,synth_cells,56693
 ppe_eco1,timed_endpoints,47302
 ppe_eco1,wire_length_um,421110
+ppe_l4,bench_idle_end_ns,22024
+ppe_l4,bench_idle_start_ns,1024
+ppe_l4,bench_lanes,4
+ppe_l4,bench_load_end_ns,42673
+ppe_l4,bench_load_start_ns,3913
+ppe_l4,bench_quarter_end_ns,204133
+ppe_l4,bench_quarter_start_ns,53173
+ppe_l4,bench_readout_cycles_next,12
+ppe_l4,bench_readout_cycles_write,16
+ppe_l4,bench_step_cycles,1247
+ppe_l4,cell_area_um2,11245.9
+ppe_l4,core_area_um2,25204.7
+ppe_l4,die_area_um2,26322.8
+ppe_l4,excepted_endpoints,1804
+ppe_l4,exceptions,16
+ppe_l4,hold_slack_ns,0.005984
+ppe_l4,max_delays_ns,6
+ppe_l4,period_ns,1
+ppe_l4,power_mw,85.2668
+ppe_l4,readout_cycles_saved,4
+ppe_l4,setup_slack_ns,0.039041
+ppe_l4,step_cycles_over_bound,197
+ppe_l4,synth_cells,65625
+ppe_l4,timed_endpoints,51747
+ppe_l4,wire_length_um,437583
