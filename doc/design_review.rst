@@ -284,6 +284,67 @@ below is part of the grade as built.
      - ``scripts/clock_insertion.py`` in ``make grade-checks`` (run r07:
        within 7.0 ps at every clock and corner)
 
+Review of the four-lane derivative
+----------------------------------
+
+The four-lane derivative (release 1.1's function with ``LANES`` = 4 in an
+outline of its own with spare cells, level ``ppe_l4``) was reviewed once
+before design work, from the requirements, the plan, the derivative's limits
+and the records of the released design. Each finding below is part of the
+derivative as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The first plan held the derivative to 3% per rail, while 1.0's 2.30%
+       leaves the chip's grid only 0.70% of the 3% from the bumps to the
+       cells. Four lanes draw about 1.1 to 1.15 times 1.0's current, and the
+       chip's share grows with it, so a block at 2.6% to 2.9% would meet its
+       own limit while the whole path ends above 3.3%. The grade, at 1.1
+       times the current on 1.0's grid, dropped 2.57%.
+     - serious
+     - The derivative's limit is 2.2% per rail, as for the grade. Its grid
+       starts from the grade's M6 straps at the south and north edges, and
+       the drop is swept over the offsets of the chip's M8 rows.
+     - the derivative's drop at four offsets of the chip's rows for each net
+       (``make l4-drop-offsets``, run r08: 1.834% on VDD and 1.956% on VSS at the worst rows)
+   * - D2
+     - A spare flop outside the chains breaks full scan. The chain check
+       counts every scan flop as a member of a chain, so spare scan flops
+       with SE tied fail it, and they stop the stitching if they are present
+       then. A spare flop that a later metal-only fix puts to use would hold
+       state that scan can neither load nor observe.
+     - serious
+     - The spare flops are scan flops in the chains (D tied, SE on
+       ``scan_en``), clocked from ``core_clk`` through a spare clock gate
+       whose enable is tied low and whose test enable is ``scan_en``. They
+       are inserted before the chains are stitched, count as gated and stay
+       quiet while idle.
+     - the chain check and the shift simulation through every chain of the
+       derivative, and the gating share (``make l4-checks``, run r08:
+       16 chains with the 170 spare flops, a shift through every chain, 95.9% of the flops gated)
+   * - D3
+     - Sign-off elaborates the top with its default parameters, the bench
+       instantiates ``ppe`` without an override, and the RTL declares
+       ``LANES`` = 2. With 4 given to synthesis alone, the netlists have 4
+       lanes while the bench, coverage, mutants and the comparison with the
+       RTL run 2. The bench then prints 2 lanes and fails the ``bench_lanes``
+       goal, and the comparison fails because the ID register's lane field
+       reads 4 against 2.
+     - serious
+     - The derivative's copy of the sources carries one standing patch that
+       sets the default of ``LANES`` to 4, and synthesis and both
+       equivalence proofs read that copy.
+     - sign-off's bench (4 lanes, a step of 1,247 bench cycles against at
+       most 1,400), goals and ``rtl`` check of the derivative (run r08)
+
 Mutants that the bench does not catch
 -------------------------------------
 
@@ -388,3 +449,93 @@ neither the bench nor the four-state simulation fails without it.
 gate of the core except the pass-through's is open while ``core_rst`` is
 high, whatever the registers hold. It passes on the RTL and fails with the
 loader gate's term removed.
+
+Mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws the derivative's mutants from its own sources, 1.0's RTL with
+the 1.1 change and ``LANES`` = 4. The bench catches 26 of the 30 of the whole
+RTL and 16 of the 20 of the control logic, and the survivors are 2, 13, 16,
+32, 90, 96, 101 and 104. The sources are those of the 2-lane draw above, so
+all but one of them are survivors of that draw under a new number, and the
+same answers hold. ``make l4-mutant-proofs`` runs the proofs on the
+derivative's patched copy with ``LANES`` = 4 (the list
+``tests/mutants/l4/mutants.txt``), then the reset-term check and the adder
+check below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 26 26 30
+
+   * - mutant
+     - 2-lane mutant
+     - change
+     - status
+     - evidence
+   * - 2 (all)
+     - 2
+     - bit 59 of WORK2's registered write data stuck at 1
+     - proved to change no output
+     - ``l4/work2_data59_stuck1``, control ``l4/work2_data3_stuck1``
+   * - 101 (control)
+     - 102
+     - reset term of the WORK1 write gate inverted
+     - proved to change no output, and reported by the idle gate check
+     - ``work1_write_gate_open`` at 4 lanes, control
+       ``work1_write_gate_open_data``, and ``make l4-gate-idle``
+   * - 13 (all)
+     - 12
+     - reset term of the loader gate enable stuck at 1
+     - survives the bench; caught by the idle gate check
+     - ``make l4-gate-idle``
+   * - 96 (control)
+     - 96
+     - the loader's clock enable ignores the words still in flight
+     - survives the bench; caught by the idle gate check
+     - ``make l4-gate-idle``
+   * - 16 (all)
+     - 16
+     - the flag of a word taken in the ABORT cycle is kept
+     - open: argument only, no proof
+     - argument above
+   * - 104 (control)
+     - 106
+     - the loader's first sample is loaded on every edge of the loader's
+       gated clock
+     - open: argument only, no proof
+     - argument above
+   * - 90 (control)
+     - 90
+     - ``cap_ready`` rises one cycle later after the loader releases CAP
+     - changes a port, in a cycle that the specification leaves free
+     - Conesus-PPE interface, section Capture port
+   * - 32 (all)
+     - none
+     - a group propagate term of bit 25 in the second level of the prefix
+       adder of ``u_corr1``'s imaginary running sum stuck at 1
+     - changes the running sums; a listed miss of the bench
+     - ``l4/corr1_propagate121_stuck1`` (comes out different),
+       and the adder check ``tests/mutants/adder_sum.sh``
+
+The region of mutant 2 moves from lane 0 to lane 2, because at 4 lanes lane k
+reads and writes WORK k alone. Its control, bit 3 of the same data stuck at 1,
+reaches lane 2's butterfly and comes out different.
+
+Mutant 101 is proved on WORK1's macro alone, as 102 was. The idle gate check
+at 4 lanes also plants this change in every WORK write gate at once and
+reports it. That check probes the enable of each WORK write gate on its own,
+WORK1's among them, and it reports the loader gate plants of mutants 13 and
+96 at 4 lanes as it does at 2.
+
+The capture, the loader and the sequencer's run phases do not depend on
+``LANES``, so the arguments above for 16 and 106 hold for 16 and 104 as
+written. No proof was tried for them at 4 lanes, and both stay open.
+
+Mutant 32 has no counterpart in the 2-lane draw, although the adder is the
+same. It changes the running sum of ``u_corr1`` for some operands, yet no
+bench run sees it, so it stays a listed miss of the bench.
+``l4/corr1_propagate121_stuck1`` repeats it and comes out as a
+difference. Our answer is ``tests/mutants/adder_sum.sh``. It proves the
+prefix adder equal to a + b modulo 2^WIDTH for all inputs at every width in
+use (32 and 33 in the accumulator, 48 in the correlators), and it is seen to
+fail on a copy of the adder with the mutant's propagate term stuck at 1.

@@ -345,6 +345,130 @@ the bench at 0.910 ns, and the whole block 55.2 mW at full load with the
 macros at 4.4 and 7.7 mW (run r07). Its drop is 1.90% on VDD and 1.84% on
 VSS at the worst offsets of the chip's rows. The views stand in
 ``views/1100``, written by ``make grade-views-commit``.
+
+Four-lane derivative
+--------------------
+
+``ppe_l4`` is release 1.1's function and register map with ``LANES`` = 4, at
+the same clocks, in an outline of its own with spare cells for metal-only
+fixes. A step takes 1,247 cycles, against 2,081 at 2 lanes. It is a new part
+with its own LEF, not a drop-in for 1.x, so the chip places, routes and times
+it as a new macro. REVISION reads 1 as in 1.1, and software tells the parts
+apart by the lane field of the ID register ([7:0], Conesus-PPE interface,
+section Registers), which reads 4. ID reads 0x50504504, against 0x50504502
+in 1.x.
+
+The views stand in ``views/l4/``, written by ``make l4-views-commit``: the
+LEF, Liberty of both modes at SS, TT and FF (``ppe_SS.lib`` and
+``ppe_shift_SS.lib`` and the others), both SDC files, the scan order and the
+spare cell list ``ppe_spares.txt``. The resets, the port budgets, the
+pass-through's latency and the register ring are those of 1.x.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 132.462 x 198.720 um with a core of 129.654 x 194.400 um. The LEF
+has the same 1,237 pins as 1.1, with the same names, directions, layers and
+edges (see Pins). M1 to M7 are blocked over the whole die. The pins were
+placed again for the new outline, so their positions differ:
+
+=======================================  ======================  ======================
+item                                     1.x                     derivative
+=======================================  ======================  ======================
+die                                      128.142 x 192.240 um    132.462 x 198.720 um
+``pt_in_data``, ``pt_out_data``          y 2.304 to 189.344 um   y 2.240 to 195.104 um
+``pt_in_valid``, ``pt_out_valid``        y 96.128 um             y 99.712 um
+north pins (ring and ``done``)           x 31.1 to 51.4 um       x 35.6 to 60.9 um
+south pins                               x 13.0 to 121.7 um      x 9.5 to 125.5 um
+pin order along the north and south      1.0's                   new
+=======================================  ======================  ======================
+
+Bit ``i`` of ``pt_in_data`` and of ``pt_out_data`` still sit at the same
+height, in 1.0's bit order along the west and east edges.
+
+Supplies and drop
+~~~~~~~~~~~~~~~~~
+
+The M7 supply pins are straps of 0.544 um at the same x positions as in 1.x,
+over the taller core (y 2.151 to 196.569 um). The chip must provide the same
+M8 grid as for 1.x (each net every 40 um at any offset, with vias at every
+crossing with our M7 straps of the same net). Four lanes draw about 1.1 to
+1.15 times 1.0's current through that grid, so the chip's share grows beyond
+0.70%, and the block keeps 2.2% per rail. Its drop at the worst offsets of
+the chip's rows is 1.834% on VDD and 1.956% on VSS, with the VDD rows 1.4 um and the VSS rows 12.5 um above the south edge (run r08).
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+Periods and uncertainties are those of 1.x. The mean insertion at the
+registers of each clock, measured on the derivative's final layout with
+extracted wires by ``scripts/clock_insertion.tcl`` (run r08):
+
+============  ========  ========  ========
+clock         SS (ps)   TT (ps)   FF (ps)
+============  ========  ========  ========
+``core_clk``  272.3     199.7     158.2
+``ring_clk``  132.9     97.3      77.0
+============  ========  ========  ========
+
+The 170 spare flops sit behind gates whose enable is tied low, take no edge
+in the functional mode and are counted apart.
+
+At TT, with the final layout's parasitics, the macros at 31 mW as in 1.x and
+the idle window taken from the bench's own idle figures, the three activity
+runs give 19.00 mW of standard cells at full load, 2.10 mW idle (11.0%) and 6.73 mW at quarter duty (35.4%). With the pass-through and the macros the block takes 54.9, 37.0 and 42.6 mW (run r08).
+
+Scan has 16 chains as in 1.x. Chains 0 to 13 on ``core_clk`` hold 861 or 862
+flip-flops, the spare flops among them, and chains 14 and 15 on ``ring_clk``
+hold 185.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 85 islands of spare cells on a grid over the
+standard-cell area, 1,275 cells in all, for a chip's metal-only fix. Every
+island has the same 15 cells:
+
+=====  ===================  =====  ==============================================
+role   cell                 count  connection
+=====  ===================  =====  ==============================================
+tie    TIELOx1              1      drives the island's low net
+nand2  NAND2x1              2      inputs low, output open
+nor2   NOR2x1               2      inputs low, output open
+inv    INVx2                2      input low, output open
+buf    BUFx2                2      input low, output open
+xor2   XOR2x1               1      inputs low, output open
+aoi22  AOI22x1              1      inputs low, output open
+oai22  OAI22x1              1      inputs low, output open
+icg    ICGx1                1      CLK on ``core_clk``, ENA low, SE on
+                                   ``scan_en``
+flop   SDFHx1               2      CLK from the island's gate, D low, SE on
+                                   ``scan_en``, SI and QN in a scan chain
+=====  ===================  =====  ==============================================
+
+A cell is named ``spare_<island>_<role>``, where the island is
+``r<row>c<column>`` of the grid and a role with two cells takes an index
+(``spare_r00c02_nand20``, ``spare_r00c02_flop1``). "Low" is the island's net
+``spare_<island>_low`` from its TIELO. ``views/l4/ppe_spares.txt`` lists every
+spare cell with its cell, location in um and orientation.
+
+A metal-only fix uses a logic cell by cutting the inputs it needs from the
+low net, connecting them to the fix's nets, and connecting the open output to
+its loads. Using a spare flop also means cutting its island's ICG enable from
+the low net and driving it from the fix, because the gate otherwise never
+clocks in the functional mode. Both flops of the island share that gate, so
+an unused one loads its tied D whenever the gate opens. SE stays on
+``scan_en`` and the gate's test enable opens it in shift, so scan still
+reaches the flop, and the chains keep their order and length.
+
+Sign-off's functional constraints hold every spare flop's output constant,
+since its gate stays closed, and its shift constraints take every spare
+gate's output as free. The functional views (``ppe_func.sdc`` and the
+Liberty models) are written with the spare gates' enables free instead, so
+that the model keeps an arc at every scan port, including the chains that
+start or end on a spare flop. A fix that uses a spare flop must take it out
+of the functional line before the block is timed again.
+
 Assumptions
 -----------
 

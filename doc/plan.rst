@@ -554,7 +554,10 @@ The power grid starts from the grade's: within 40 um of the south and north
 edges each net has two M6 straps of 0.6 um in each M6 pitch, and M7 fill
 reaches two pitches into the cells beside the WORK macros. The four lanes draw
 about 1.1 to 1.15 times 1.0's current from the same chip grid, so the block
-keeps 2.2% of the drop per rail.
+keeps 2.2% of the drop per rail. Over four offsets of each net's M8 rows the
+worst drop is 1.83% on VDD (rows 1.4 um above the south edge) and 1.96% on
+VSS (rows 12.5 um above it), both beside the east column's WORK macros
+(run r08).
 
 Spare cells
 ~~~~~~~~~~~
