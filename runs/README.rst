@@ -126,3 +126,13 @@ macros, in um2.
      - 0
      - 14,837 (cells 11,246)
      - ``r08_derivative.rst``
+   * - release 2.0, clean checkout
+     - routed, full sign-off of 1.0, 1.1, the grade and the derivative with
+       the release bars
+     - +39.0 (sign-off, derivative)
+     - 0
+     - +6.1 at FF (sign-off, derivative)
+     - 0
+     - 0
+     - 14,837 (cells 11,246, derivative)
+     - ``release_2.0.rst``
