@@ -13,11 +13,11 @@ for file in $LIBERTY; do libraries+=(--lib "$file"); done
 
 # REFERENCE
 removed=()
-if [ "$stage" = place ]; then removed=(--remove-port scan_out); fi
+if [ "$stage" != synth ]; then removed=(--remove-port scan_out); fi
 gatesyn ref --top ppe -G "LANES=$LANES" "${libraries[@]}" "${removed[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL > "$work/ref.log" 2>&1
 cp "$netlist" "$work/in/net.v"
-cp -r "$BUILD/1_synth.stages" "$work/in/stages"
+cp -r "${EQUIV_HINTS:-$BUILD/1_synth.stages}" "$work/in/stages"
 
 # JOB
 quoted=$(printf "'%s', " $LIBERTY)
@@ -34,7 +34,7 @@ quoted=$(printf "'%s', " $LIBERTY)
   echo "clock: ['core_clk', 'ring_clk']"
   echo "control_rule: off"
   echo "clock_gates: as_enables"
-  if [ "$stage" = place ]; then echo "constants: {scan_en: 0}"; fi
+  if [ "$stage" != synth ]; then echo "constants: {scan_en: 0}"; fi
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
   echo "budget_wall_s: $EQUIV_WALL"

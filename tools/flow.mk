@@ -185,8 +185,10 @@ xsim-rtl:
 xsim-plants:
 	env BUILD=$(BUILD) tools/xsim.sh plants
 
-xsim-netlist: $(BUILD)/1_synth.v
-	env BUILD=$(BUILD) tools/xsim.sh netlist $(BUILD)/1_synth.v
+XSIM_NETLIST ?= $(BUILD)/1_synth.v
+
+xsim-netlist: $(XSIM_NETLIST)
+	env BUILD=$(BUILD) tools/xsim.sh netlist $(XSIM_NETLIST)
 
 shares: $(SHARES_NETLIST)
 	python3 scripts/cell_shares.py $(SHARES_NETLIST)
