@@ -415,3 +415,172 @@ l4-views-commit: l4
 	cp $(L4_BUILD)/reports/spare_list.txt views/l4/ppe_spares.txt
 	@echo "netlist $(L4_BUILD)/views/ppe.v: $$(stat -c %s $(L4_BUILD)/views/ppe.v) bytes," \
 	  "sha256 $$(sha256sum $(L4_BUILD)/views/ppe.v | cut -d ' ' -f 1)"
+
+# METAL-ONLY REVISION OF THE DERIVATIVE (RELEASE 2.1)
+# The derivative's sources with the revision's patches on top. The layout is the routed derivative
+# with spare cells rewired, and only the changed nets routed again.
+ECO2_BUILD ?= build/ppe_l4_eco2
+ECO2_SRC = $(ECO2_BUILD)/src
+ECO2_PATCHES = $(L4_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+
+.PHONY: eco2-src
+eco2-src:
+	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
+
+ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+ECO2_MAKE = $(MAKE) BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" LANES=4 FLOW_SETTINGS=$(L4_SETTINGS) \
+            VIEW_MODEL_MODES="func shift" VIEW_SDC_func=$(L4_BUILD)/views_func.sdc \
+            VIEW_SDC_shift=$(L4_BUILD)/views_shift.sdc
+
+# The plan compares the routed derivative's netlist with the synthesized netlist of the patched copy,
+# and proves the new logic of eco/eco2/gates.txt on the nearest free spare cells.
+eco2_plan_inputs = $(L4_BUILD)/6_final.v $(L4_BUILD)/6_final.def $(L4_BUILD)/reports/spare_list.txt \
+                   $(ECO2_BUILD)/1_synth.v eco/eco2/plan.py eco/eco2/gates.txt scripts/eco_cones.py \
+                   scripts/liberty_cells.py
+eco2_plan_words = $(LIBERTY)
+
+$(ECO2_BUILD)/eco2_plan.json $(ECO2_BUILD)/eco2_plan.tcl $(ECO2_BUILD)/eco2_spares_used.txt &: $(ECO2_BUILD)/stamps/eco2_plan
+	@mkdir -p $(ECO2_BUILD)/logs
+	python3 eco/eco2/plan.py --old $(L4_BUILD)/6_final.v --new $(ECO2_BUILD)/1_synth.v --liberty $(LIBERTY) \
+	  --gates eco/eco2/gates.txt --spares $(L4_BUILD)/reports/spare_list.txt --def $(L4_BUILD)/6_final.def \
+	  --plan $(ECO2_BUILD)/eco2_plan.json --tcl $(ECO2_BUILD)/eco2_plan.tcl --used $(ECO2_BUILD)/eco2_spares_used.txt \
+	  > $(ECO2_BUILD)/logs/6_eco2_plan.log 2>&1 \
+	  || { tail -n 30 $(ECO2_BUILD)/logs/6_eco2_plan.log; exit 1; }
+	@tail -n 1 $(ECO2_BUILD)/logs/6_eco2_plan.log
+
+# The start must be the released 2.0 layout, byte for byte, before the plan is applied.
+eco2_patch_inputs = $(L4_BUILD)/6_final.def $(ECO2_BUILD)/eco2_plan.tcl eco/eco2/patch.tcl eco/eco2/start.sha256 \
+                    $(FLOW)/setup.tcl $(L4_SETTINGS)
+eco2_patch_words = $(layout_tool)
+
+$(ECO2_BUILD)/6_eco2.def $(ECO2_BUILD)/6_eco2.v $(ECO2_BUILD)/equiv/6_eco2.v &: $(ECO2_BUILD)/stamps/eco2_patch
+	sha256sum --quiet --check eco/eco2/start.sha256
+	env ECO_START=$(L4_BUILD)/6_final.def ECO_PLAN=$(ECO2_BUILD)/eco2_plan.tcl FLOW=$(FLOW) \
+	  $(ROUTER) eco/eco2/patch.tcl > $(ECO2_BUILD)/logs/6_eco2_patch.log 2>&1 \
+	  || { tail -n 30 $(ECO2_BUILD)/logs/6_eco2_patch.log; exit 1; }
+
+# Only the plan's nets are routed, in a scratch session that holds every other net, and their wiring
+# is spliced into the patched layout.
+eco2_route_inputs = $(ECO2_BUILD)/6_eco2.def $(ECO2_BUILD)/eco2_plan.tcl $(ECO2_BUILD)/eco2_plan.json \
+                    eco/eco2/route.tcl eco/eco2/splice.py eco/eco2/load.tcl $(FLOW)/setup.tcl $(L4_SETTINGS)
+eco2_route_words = $(layout_tool)
+
+$(ECO2_BUILD)/6_eco2.odb: $(ECO2_BUILD)/stamps/eco2_route
+	env ECO_PLAN=$(ECO2_BUILD)/eco2_plan.tcl FLOW=$(FLOW) \
+	  $(ROUTER) eco/eco2/route.tcl > $(ECO2_BUILD)/logs/6_eco2_route.log 2>&1 \
+	  || { tail -n 30 $(ECO2_BUILD)/logs/6_eco2_route.log; exit 1; }
+	python3 eco/eco2/splice.py $(ECO2_BUILD)/6_eco2.def $(ECO2_BUILD)/6_eco2_scratch.def \
+	  --plan $(ECO2_BUILD)/eco2_plan.json --out $(ECO2_BUILD)/6_eco2_routed.def
+	env FLOW=$(FLOW) $(ROUTER) eco/eco2/load.tcl > $(ECO2_BUILD)/logs/6_eco2_load.log 2>&1 \
+	  || { tail -n 30 $(ECO2_BUILD)/logs/6_eco2_load.log; exit 1; }
+
+.PHONY: eco2 eco2-plan eco2-layout
+eco2-plan: l4 eco2-src
+	$(ECO2_MAKE) $(ECO2_BUILD)/eco2_plan.json
+
+# The final stage and the views then run on the result as they do for the derivative.
+eco2: l4 eco2-src
+	$(ECO2_MAKE) eco2-layout
+
+# The chains are those of 2.0, and the spare list leaves out the spares in use.
+eco2-layout: $(ECO2_BUILD)/6_eco2.odb
+	cmp -s $(ECO2_BUILD)/6_eco2.odb $(ECO2_BUILD)/6_eco.odb || cp $(ECO2_BUILD)/6_eco2.odb $(ECO2_BUILD)/6_eco.odb
+	$(ECO2_MAKE) final views $(ECO2_BUILD)/6_final.spef -o $(ECO2_BUILD)/6_eco.odb
+	cmp -s $(L4_BUILD)/reports/scan_order.txt $(ECO2_BUILD)/reports/scan_order.txt \
+	  || cp $(L4_BUILD)/reports/scan_order.txt $(ECO2_BUILD)/reports/scan_order.txt
+	$(MAKE) $(ECO2_BUILD)/reports/spare_list.txt
+
+$(ECO2_BUILD)/reports/spare_list.txt: $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/eco2_spares_used.txt scripts/spare_list.py
+	python3 scripts/spare_list.py $(ECO2_BUILD)/6_final.def $(addprefix --lef ,$(LEF)) \
+	  --used $(ECO2_BUILD)/eco2_spares_used.txt --target eco2 --out $@
+
+# The own checks on 2.1: only the plan's nets changed and no base layer, the spares in use are the
+# plan's, the chains, views, shift and four-state simulation of the ECO's netlist, the idle gates, the
+# shares, power, and each clock's insertion within 2 ps of 2.0's. A plan with a planted wrong gate must
+# fail its proof.
+ECO2_FLOORPLAN = $(L4_FLOORPLAN_SETTINGS) --floorplan-def $(L4_BUILD)/2_floorplan.def \
+                 --scan-order $(ECO2_BUILD)/reports/scan_order.txt
+
+.PHONY: eco2-checks eco2-equiv eco2-planted eco2-insertion eco2-views-commit eco2-image
+eco2-checks: eco2
+	python3 eco/eco2/check_layout.py $(L4_BUILD)/6_final.def $(ECO2_BUILD)/6_final.def \
+	  --plan $(ECO2_BUILD)/eco2_plan.json --json $(ECO2_BUILD)/reports/eco2_layout.json
+	$(PYTHON_EXE) scripts/gds_layers.py $(L4_BUILD)/6_final.gds $(ECO2_BUILD)/6_final.gds \
+	  --json $(ECO2_BUILD)/reports/eco2_gds_layers.json
+	python3 scripts/check_floorplan.py --chains $(L4_FLOORPLAN_SETTINGS) --utilization-tolerance 0.01 \
+	  --def $(ECO2_BUILD)/6_final.def --floorplan-def $(L4_BUILD)/2_floorplan.def $(ECO2_BUILD)
+	python3 scripts/check_spares.py $(ECO2_FLOORPLAN) --def $(ECO2_BUILD)/6_final.def \
+	  --used $(ECO2_BUILD)/eco2_spares_used.txt $(ECO2_BUILD)
+	$(ECO2_MAKE) view-checks
+	python3 scripts/scan_shift_sim.py --def $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)
+	$(ECO2_MAKE) xsim-rtl xsim-netlist shares XSIM_NETLIST=$(ECO2_BUILD)/6_eco2.v SHARES_NETLIST=$(ECO2_BUILD)/6_final.def
+	env BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" PLANTS=tests/gates/plants_l4.txt bash tests/gates/run.sh
+	env BUILD=$(ECO2_BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py \
+	  --def $(ECO2_BUILD)/6_final.def --spef $(ECO2_BUILD)/6_final.spef --bench $(ECO2_SRC)/tb/ppe_tb.sv \
+	  --idle-from-figures --limits signoff/ppe_l4.limits.toml
+	$(MAKE) eco2-insertion eco2-planted
+
+eco2-insertion: l4
+	$(L4_MAKE) clock-insertion
+	$(ECO2_MAKE) clock-insertion
+	python3 scripts/clock_insertion.py $(L4_BUILD)/reports/insertion $(ECO2_BUILD)/reports/insertion \
+	  --bound-ps 2 --names 2.0 2.1
+
+# A REVISION read taken from a net that also holds for a PHASE_STEP read, which random flits
+# don't tell apart: the plan's proof must refuse it.
+eco2-planted: eco2-src
+	$(ECO2_MAKE) $(ECO2_BUILD)/1_synth.v
+	sed 's/^revision_low .*/revision_low   NAND2  A=_031395_ B=_014634_/; s/^revision_high .*/revision_high  NAND2  A=_014634_ B=_014634_/' \
+	  eco/eco2/gates.txt > $(ECO2_BUILD)/gates_planted.txt
+	! cmp -s eco/eco2/gates.txt $(ECO2_BUILD)/gates_planted.txt
+	if python3 eco/eco2/plan.py --old $(L4_BUILD)/6_final.v --new $(ECO2_BUILD)/1_synth.v --liberty $(LIBERTY) \
+	  --gates $(ECO2_BUILD)/gates_planted.txt --spares $(L4_BUILD)/reports/spare_list.txt \
+	  --def $(L4_BUILD)/6_final.def --plan $(ECO2_BUILD)/planted_plan.json > $(ECO2_BUILD)/logs/6_eco2_planted.log 2>&1; \
+	then echo "FAIL planted gate: the plan's proof took it"; exit 1; fi
+	grep -q 'still differs at' $(ECO2_BUILD)/logs/6_eco2_planted.log
+	echo "PASS planted gate: $$(grep 'still differs' $(ECO2_BUILD)/logs/6_eco2_planted.log)"
+
+# The own equivalence proof of the ECO's netlist against the patched RTL, with scan_en held low. The
+# netlist descends from 2.0's synthesis, whose stages serve as hints.
+eco2_equiv_inputs = tools/equiv.sh $(ECO2_RTL) $(ECO2_BUILD)/equiv/6_eco2.v $(L4_BUILD)/1_synth.v
+eco2_equiv_words = LANES=4 $(LIBERTY) $(equiv_tool)
+
+$(ECO2_BUILD)/equiv/eco2.pass: $(ECO2_BUILD)/stamps/eco2_equiv
+	env $(EQUIV_ENV) EQUIV_HINTS=$(L4_BUILD)/1_synth.stages tools/equiv.sh eco2 $(ECO2_BUILD)/equiv/6_eco2.v
+
+eco2-equiv: eco2
+	$(ECO2_MAKE) $(ECO2_BUILD)/equiv/eco2.pass
+
+eco2-views-commit: eco2
+	mkdir -p views/2.1
+	cp $(addprefix $(ECO2_BUILD)/views/,$(VIEW_FILES) $(foreach corner,SS TT FF,ppe_shift_$(corner).lib)) views/2.1/
+	cp $(ECO2_BUILD)/reports/scan_order.txt views/2.1/ppe_scan_order.txt
+	cp $(ECO2_BUILD)/reports/spare_list.txt views/2.1/ppe_spares.txt
+	@echo "netlist $(ECO2_BUILD)/views/ppe.v: $$(stat -c %s $(ECO2_BUILD)/views/ppe.v) bytes," \
+	  "sha256 $$(sha256sum $(ECO2_BUILD)/views/ppe.v | cut -d ' ' -f 1)"
+
+# Pictures for the run record: the routed layout, and the change's region with the spares in use.
+eco2-image: eco2
+	env QT_QPA_PLATFORM=offscreen BUILD=$(ECO2_BUILD) LAYOUT_DEF=$(ECO2_BUILD)/6_final.def LAYOUT_WIDTH=$(RECORD_WIDTH) \
+	  LAYOUT_IMAGE=$(ECO2_BUILD)/reports/6_final_record.png openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(ECO2_BUILD)/logs/6_final_record_image.log 2>&1 || { tail -n 30 $(ECO2_BUILD)/logs/6_final_record_image.log; exit 1; }
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["nets"]))' \
+	  $(ECO2_BUILD)/eco2_plan.json > $(ECO2_BUILD)/reports/eco2_nets.txt
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_BUILD)/6_final.def ECO_CELLS=$(ECO2_BUILD)/eco2_spares_used.txt \
+	  ECO_NETS=$(ECO2_BUILD)/reports/eco2_nets.txt LAYOUT_WIDTH=$(RECORD_WIDTH) LAYOUT_IMAGE=$(ECO2_BUILD)/reports/6_eco2_region.png \
+	  openroad -gui -no_splash scripts/eco_image.tcl \
+	  > $(ECO2_BUILD)/logs/6_eco2_image.log 2>&1 || { tail -n 30 $(ECO2_BUILD)/logs/6_eco2_image.log; exit 1; }
+	for image in 6_final_record 6_eco2_region; do \
+	  convert $(ECO2_BUILD)/reports/$$image.png -colors 256 PNG8:$(ECO2_BUILD)/reports/$$image.png || exit 1; \
+	done
+
+# RAILS WITHOUT A VIA UP
+# The floorplan leaves a few M2 rail segments beside the WORK macros without a via up. The drop of the
+# cells on them is read from a sign-off run's map (SIGNOFF_IR) and compared with the block's worst rest.
+SIGNOFF_IR ?= build/signoff/ppe_l4_eco2/ir
+
+.PHONY: eco2-rails
+eco2-rails:
+	python3 tools/rail_gaps.py $(L4_BUILD)/logs/2_floorplan.log $(ECO2_BUILD)/reports/rail_gaps.txt
+	python3 scripts/rail_segments.py --segments $(ECO2_BUILD)/reports/rail_gaps.txt --def $(ECO2_BUILD)/6_final.def \
+	  --ir $(SIGNOFF_IR) --lef $(GDS_LEF)

@@ -104,7 +104,7 @@ def check_mix(islands, strays, mix, groups):
     return not misses, "; ".join(misses[:4]) if misses else detail
 
 
-def check_ties(design, islands, mix, inst_pins, outputs, directions):
+def check_ties(design, islands, mix, inst_pins, outputs, directions, used):
     misses, inputs = [], 0
     for island, cells in sorted(islands.items()):
         members = {name for name, _, _ in cells.values()}
@@ -118,7 +118,7 @@ def check_ties(design, islands, mix, inst_pins, outputs, directions):
             continue
         for role, (name, master, _) in sorted(cells.items()):
             kind = kind_of(mix, role)
-            if role not in mix or kind == "tie":
+            if role not in mix or kind == "tie" or name in used:
                 continue
             wanted = {"flop": ["D"], "icg": ["ENA"]}.get(kind) or [pin for pin, way in directions[master].items() if way == "INPUT"]
             for pin in wanted:
@@ -132,15 +132,36 @@ def check_ties(design, islands, mix, inst_pins, outputs, directions):
     return not misses, "; ".join(misses[:4]) if misses else detail
 
 
-def check_outputs(design, islands, mix, inst_pins, outputs):
+def check_outputs(design, islands, mix, inst_pins, outputs, used):
     misses, count = [], 0
     for island, role, name, master, _ in cells_of(islands, mix, "logic"):
+        if name in used:
+            continue
         for pin in sorted(outputs.get(master, ())):
             count += 1
             net = inst_pins.get(name, {}).get(pin)
             if net is not None and len(design["nets"][net][0]) > 1:
                 misses.append(f"{name} {pin} drives {net}")
     return not misses, "; ".join(misses[:4]) if misses else f"{count} logic outputs open"
+
+
+# A spare gate that a metal-only change took drives a net, and none of its inputs stays on its tie.
+def check_used(design, islands, mix, inst_pins, outputs, directions, used):
+    logic = {name: (island, master) for island, role, name, master, _ in cells_of(islands, mix, "logic")}
+    misses = [f"{name} is no spare logic gate" for name in sorted(used) if name not in logic]
+    for name in sorted(set(used) & set(logic)):
+        island, master = logic[name]
+        low = inst_pins.get(islands[island]["tie"][0], {}).get(sorted(outputs.get(islands[island]["tie"][1], ()))[0]) \
+            if "tie" in islands[island] else None
+        for pin in sorted(outputs.get(master, ())):
+            net = inst_pins.get(name, {}).get(pin)
+            if net is None or len(design["nets"][net][0]) < 2:
+                misses.append(f"{name} {pin} drives nothing")
+        for pin in [pin for pin, way in directions[master].items() if way == "INPUT"]:
+            net = inst_pins.get(name, {}).get(pin)
+            if net is None or net == low:
+                misses.append(f"{name} {pin} {'open' if net is None else 'still on ' + net}")
+    return not misses, "; ".join(misses[:4]) if misses else f"{len(used)} spare gates in use, each driving a net"
 
 
 def check_scan_enable(design, islands, mix, inst_pins, outputs):
@@ -265,6 +286,7 @@ def main():
     parser.add_argument("--scan-order", help="the chains' flops, by default BUILD/reports/scan_order.txt")
     parser.add_argument("--share-min", type=float, default=0.01, help="lowest share of the standard cells' area")
     parser.add_argument("--share-max", type=float, default=0.02, help="highest share of the standard cells' area")
+    parser.add_argument("--used", help="spare gates that a metal-only change took, one name a line")
     args = parser.parse_args()
 
     settings = read_settings(*(args.settings or [ROOT / "flow" / "setup.tcl"]))
@@ -287,10 +309,14 @@ def main():
         return 1
 
     inst_pins = pin_map(layout)
+    used = set(Path(args.used).read_text().split()) if args.used else set()
+    if args.used and not used:
+        print(f"FAIL used: {args.used} names no spare")
+        return 1
     results = [
         ("mix", *check_mix(islands, strays, mix, groups)),
-        ("ties", *check_ties(layout, islands, mix, inst_pins, outputs, directions)),
-        ("outputs", *check_outputs(layout, islands, mix, inst_pins, outputs)),
+        ("ties", *check_ties(layout, islands, mix, inst_pins, outputs, directions, used)),
+        ("outputs", *check_outputs(layout, islands, mix, inst_pins, outputs, used)),
         ("scan enable", *check_scan_enable(layout, islands, mix, inst_pins, outputs)),
         ("clocks", *check_clocks(layout, islands, mix, inst_pins, outputs)),
         ("scan order", *check_scan_order(islands, mix, args.scan_order or os.path.join(args.build, "reports", "scan_order.txt"))),
@@ -298,6 +324,8 @@ def main():
         ("share", *check_share(layout, islands, sizes, classes, args.share_min, args.share_max)),
         ("grid", *check_grid(islands, mix, sizes)),
     ]
+    if used:
+        results.append(("used", *check_used(layout, islands, mix, inst_pins, outputs, directions, used)))
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
     return 0 if all(passed for _, passed, _ in results) else 1

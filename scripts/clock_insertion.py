@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--clocks", nargs="+", default=["core_clk", "ring_clk"])
     parser.add_argument("--bound-ps", type=float, default=10.0)
+    parser.add_argument("--names", nargs=2, default=["reference", "grade"], help="the two layouts' names in the report")
     options = parser.parse_args()
 
     failed = False
@@ -43,7 +44,7 @@ def main():
             failed = True
             continue
         for clock in options.clocks + sorted((set(reference) | set(grade)) - set(options.clocks)):
-            missing = [name for name, figures in (("reference", reference), ("grade", grade)) if clock not in figures]
+            missing = [name for name, figures in zip(options.names, (reference, grade)) if clock not in figures]
             if missing:
                 print(f"FAIL insertion {clock} {corner}: no figure for the {' or the '.join(missing)}")
                 failed = True
@@ -51,8 +52,9 @@ def main():
             difference = grade[clock][1] - reference[clock][1]
             passed = abs(difference) <= options.bound_ps
             failed |= not passed
-            print(f"{'PASS' if passed else 'FAIL'} insertion {clock} {corner}: grade {grade[clock][1]:.1f} ps over "
-                  f"{grade[clock][0]} registers, reference {reference[clock][1]:.1f} ps over {reference[clock][0]}, "
+            print(f"{'PASS' if passed else 'FAIL'} insertion {clock} {corner}: {options.names[1]} {grade[clock][1]:.1f} ps "
+                  f"over {grade[clock][0]} registers, {options.names[0]} {reference[clock][1]:.1f} ps over "
+                  f"{reference[clock][0]}, "
                   f"{difference:+.1f} ps, at most {options.bound_ps:g} ps either way")
     return 1 if failed else 0
 

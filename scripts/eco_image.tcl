@@ -19,8 +19,15 @@ set y1 1e12
 set x2 -1e12
 set y2 -1e12
 set added 0
+set chosen {}
+if {[info exists ::env(ECO_CELLS)]} {
+  set channel [open $::env(ECO_CELLS)]
+  set chosen [read $channel]
+  close $channel
+}
 foreach inst [$block getInsts] {
-  if {![string match $::env(ECO_PREFIX)* [$inst getName]]} continue
+  set name [$inst getName]
+  if {[info exists ::env(ECO_PREFIX)] ? ![string match $::env(ECO_PREFIX)* $name] : [lsearch -exact $chosen $name] < 0} continue
   set box [$inst getBBox]
   set x1 [expr {min($x1, [$box xMin])}]
   set y1 [expr {min($y1, [$box yMin])}]
@@ -29,13 +36,26 @@ foreach inst [$block getInsts] {
   incr added
 }
 if {$added == 0} {
-  error "no cell named $::env(ECO_PREFIX)*"
+  error "no cell to highlight"
 }
 set unit [$block getDbUnitsPerMicron]
 set margin [expr {8.0 * $unit}]
 set area [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
             {expr {$value / double($unit)}}]
-select -type Inst -name $::env(ECO_PREFIX)* -highlight 0
+if {[info exists ::env(ECO_PREFIX)]} {
+  select -type Inst -name $::env(ECO_PREFIX)* -highlight 0
+} else {
+  foreach name $chosen {
+    select -type Inst -name $name -highlight 0
+  }
+}
+if {[info exists ::env(ECO_NETS)]} {
+  set channel [open $::env(ECO_NETS)]
+  foreach name [read $channel] {
+    select -type Net -name $name -highlight 1
+  }
+  close $channel
+}
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
   lappend options [list Layers/$layer false]

@@ -80,3 +80,34 @@ def test_unreadable_scan_order_fails(tmp_path):
     result = check(HERE / "good.def", order)
     assert result.returncode == 1
     assert "not a chain, clock, position and flop" in result.stderr
+
+
+# A spare inverter taken by a metal-only change: its input leaves the tie and its output drives a flop.
+USED_INVERTER = [
+    (" ( spare_r00c00_inv0 A )", ""),
+    ("END NETS", "    - used_in ( u_logic.q0 QN ) ( spare_r00c00_inv0 A ) + USE SIGNAL ;\n"
+                 "    - used_out ( spare_r00c00_inv0 Y ) ( u_logic.q1 D ) + USE SIGNAL ;\nEND NETS"),
+]
+
+
+def test_used_spare_passes_when_listed(tmp_path):
+    used = tmp_path / "used.txt"
+    used.write_text("spare_r00c00_inv0\n")
+    layout = edited(tmp_path, *USED_INVERTER)
+    unlisted = check(layout)
+    assert unlisted.returncode == 1
+    assert "FAIL ties: spare_r00c00_inv0 A" in unlisted.stdout
+    listed = subprocess.run(check(layout).args + ["--used", str(used)], capture_output=True, text=True)
+    assert listed.returncode == 0, listed.stdout
+    assert "PASS used: 1 spare gates in use" in listed.stdout
+
+
+def test_used_spare_still_tied_fails(tmp_path):
+    used = tmp_path / "used.txt"
+    used.write_text("spare_r00c00_inv0\nspare_r00c00_tie\n")
+    result = subprocess.run(check(HERE / "good.def").args + ["--used", str(used)], capture_output=True, text=True)
+    assert result.returncode == 1
+    line = next(line for line in result.stdout.splitlines() if line.startswith("FAIL used:"))
+    assert "spare_r00c00_tie is no spare logic gate" in line
+    assert "spare_r00c00_inv0 Y drives nothing" in line
+    assert "spare_r00c00_inv0 A still on spare_r00c00_low" in line
