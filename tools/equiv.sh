@@ -17,7 +17,7 @@ if [ "$stage" != synth ]; then removed=(--remove-port scan_out); fi
 gatesyn ref --top ppe -G "LANES=$LANES" "${libraries[@]}" "${removed[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL > "$work/ref.log" 2>&1
 cp "$netlist" "$work/in/net.v"
-cp -r "${EQUIV_HINTS:-$BUILD/1_synth.stages}" "$work/in/stages"
+cp -r "$BUILD/1_synth.stages" "$work/in/stages"
 
 # JOB
 quoted=$(printf "'%s', " $LIBERTY)
