@@ -74,20 +74,23 @@ l4-mutant-proofs: l4-src
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json bash tests/mutants/adder_sum.sh
 
 # SIGN-OFF
-# Rebuilds the 1.0 layout, the ECO, the 1.1 GHz grade and the four-lane derivative from the sources,
-# runs the sign-off command on all four and the project's own checks on every layout beside it.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and the release target runs the release bars.
+# Rebuilds the 1.0 layout, the ECO, the 1.1 GHz grade, the four-lane derivative and its metal-only
+# revision from the sources, runs the sign-off command on all five and the project's own checks on every
+# layout beside it. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and the release target runs the
+# release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks release
-signoff: layout eco1 grade l4
+signoff: layout eco1 grade l4 eco2
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) own-checks eco1-checks grade-checks l4-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks eco1-checks grade-checks l4-checks eco2-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_1100.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_l4.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ppe_l4_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco2-rails >> $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	if wait $$checks; then echo "own checks: PASS"; else echo "own checks: FAIL ($(BUILD)/logs/own_checks.log)"; status=1; fi; \
 	grep -h '^\(PASS\|FAIL\)' $(BUILD)/logs/own_checks.log; \
 	exit $$status
@@ -282,6 +285,8 @@ grade-checks: grade
 	$(MAKE) clock-insertion BUILD=$(ECO1_BUILD) INSERTION_DIR=$(GRADE_BUILD)/reports/insertion_1.1
 	$(GRADE_MAKE) clock-insertion INSERTION_DIR=$(GRADE_BUILD)/reports/insertion
 	python3 scripts/clock_insertion.py $(GRADE_BUILD)/reports/insertion_1.1 $(GRADE_BUILD)/reports/insertion
+	$(MAKE) grade-equiv
+	signoff run signoff/ppe_1100.toml --early $(GRADE_BUILD)/4_place.def --out build/signoff/ppe_1100.early
 
 # CLOCK INSERTION
 # The mean clock arrival at the registers of each clock, one corner a session.
@@ -475,7 +480,9 @@ $(ECO2_BUILD)/6_eco2.odb: $(ECO2_BUILD)/stamps/eco2_route
 	  || { tail -n 30 $(ECO2_BUILD)/logs/6_eco2_load.log; exit 1; }
 
 .PHONY: eco2 eco2-plan eco2-layout
-eco2-plan: l4 eco2-src
+eco2-plan: l4-src eco2-src
+	$(L4_MAKE) final
+	$(MAKE) $(L4_BUILD)/reports/spare_list.txt
 	$(ECO2_MAKE) $(ECO2_BUILD)/eco2_plan.json
 
 # The final stage and the views then run on the result as they do for the derivative.
@@ -518,7 +525,7 @@ eco2-checks: eco2
 	env BUILD=$(ECO2_BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py \
 	  --def $(ECO2_BUILD)/6_final.def --spef $(ECO2_BUILD)/6_final.spef --bench $(ECO2_SRC)/tb/ppe_tb.sv \
 	  --idle-from-figures --limits signoff/ppe_l4.limits.toml
-	$(MAKE) eco2-insertion eco2-planted
+	$(MAKE) eco2-insertion eco2-planted eco2-equiv
 
 eco2-insertion: l4
 	$(L4_MAKE) clock-insertion
@@ -528,8 +535,7 @@ eco2-insertion: l4
 
 # A REVISION read taken from a net that also holds for a PHASE_STEP read, which random flits
 # don't tell apart: the plan's proof must refuse it.
-eco2-planted: eco2-src
-	$(ECO2_MAKE) $(ECO2_BUILD)/1_synth.v
+eco2-planted: eco2-plan
 	sed 's/^revision_low .*/revision_low   NAND2  A=_031395_ B=_014634_/; s/^revision_high .*/revision_high  NAND2  A=_014634_ B=_014634_/' \
 	  eco/eco2/gates.txt > $(ECO2_BUILD)/gates_planted.txt
 	! cmp -s eco/eco2/gates.txt $(ECO2_BUILD)/gates_planted.txt
@@ -540,13 +546,14 @@ eco2-planted: eco2-src
 	grep -q 'still differs at' $(ECO2_BUILD)/logs/6_eco2_planted.log
 	echo "PASS planted gate: $$(grep 'still differs' $(ECO2_BUILD)/logs/6_eco2_planted.log)"
 
-# The own equivalence proof of the ECO's netlist against the patched RTL, with scan_en held low. The
-# netlist descends from 2.0's synthesis, whose stages serve as hints.
-eco2_equiv_inputs = tools/equiv.sh $(ECO2_RTL) $(ECO2_BUILD)/equiv/6_eco2.v $(L4_BUILD)/1_synth.v
+# The own equivalence proof of the ECO's netlist against the patched RTL, with scan_en held low, and
+# the synthesis of the patched RTL as hints. With the hints of 2.0's synthesis the proof found no
+# relation between the registers and gave no answer.
+eco2_equiv_inputs = tools/equiv.sh $(ECO2_RTL) $(ECO2_BUILD)/equiv/6_eco2.v $(ECO2_BUILD)/1_synth.v
 eco2_equiv_words = LANES=4 $(LIBERTY) $(equiv_tool)
 
 $(ECO2_BUILD)/equiv/eco2.pass: $(ECO2_BUILD)/stamps/eco2_equiv
-	env $(EQUIV_ENV) EQUIV_HINTS=$(L4_BUILD)/1_synth.stages tools/equiv.sh eco2 $(ECO2_BUILD)/equiv/6_eco2.v
+	env $(EQUIV_ENV) tools/equiv.sh eco2 $(ECO2_BUILD)/equiv/6_eco2.v
 
 eco2-equiv: eco2
 	$(ECO2_MAKE) $(ECO2_BUILD)/equiv/eco2.pass

@@ -7,17 +7,23 @@ build="${BUILD:-build/ppe}"
 passed=0
 failed=0
 failures=()
+times=()
+begin=$(date +%s)
 
 step() {
   local name="$1"
   shift
   echo "=== $name"
+  local start=$(date +%s)
+  local verdict=PASS
   if "$@"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
     failures+=("$name")
+    verdict=FAIL
   fi
+  times+=("$(printf '%5d s  %s  %s' $(( $(date +%s) - start )) "$verdict" "$name")")
 }
 
 signoff_verdict() {
@@ -36,15 +42,10 @@ step "floorplan and scan targets" python3 scripts/check_floorplan.py --chains "$
 step "scan shift through every chain" python3 scripts/scan_shift_sim.py "$build"
 step "early sign-off on the placed design" signoff_verdict --early "$build/4_place.def"
 
-# The 1.1 GHz grade: its own bench period, a new implementation through placement, its utilization bound
-# and its early sign-off.
-grade_build=build/ppe_1100
+# The 1.1 GHz grade: its own bench period. Its flow through placement runs in make signoff.
 step "grade sources" make grade-src
 step "grade sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/ppe_1100.toml --only lock,design,bench,coverage,mutants
-step "grade flow to placement with equivalence" make grade-ci-flow
-step "grade floorplan and scan targets" python3 scripts/check_floorplan.py --chains --utilization-max 0.55 "$grade_build"
-step "grade early sign-off on the placed design" signoff run signoff/ppe_1100.toml --early "$grade_build/4_place.def"
 
 # The four-lane derivative: its bench at 4 lanes, its idle gates, its flow through placement with both
 # proofs, its outline at 52% within one point, its spare islands and its early sign-off.
@@ -61,8 +62,19 @@ step "derivative spare islands" \
   python3 scripts/check_spares.py "${l4_settings[@]}" --def "$l4_build/4_place.def" "$l4_build"
 step "derivative early sign-off on the placed design" signoff run signoff/ppe_l4.toml --early "$l4_build/4_place.def"
 
+# Release 2.1, the metal-only revision of the derivative: its bench on the patched copy, the derivative
+# routed again and equal to release 2.0, and the plan of the change on spare cells with its proof, which
+# must refuse a planted wrong gate.
+step "revision sources" make eco2-src
+step "revision sign-off lock, design, bench, coverage, mutants" \
+  signoff run signoff/ppe_l4_eco2.toml --only lock,design,bench,coverage,mutants
+step "revision plan on spare cells" make eco2-plan
+step "derivative layout equal to release 2.0" sha256sum --check eco/eco2/start.sha256
+step "revision plan refuses a planted gate" make eco2-planted
+
+printf '%s\n' "${times[@]}"
 for name in "${failures[@]}"; do
   echo "FAILED: $name"
 done
-echo "checks: $passed passed, $failed failed"
+echo "checks: $passed passed, $failed failed in $(( ($(date +%s) - begin + 30) / 60 )) minutes"
 [ "$failed" -eq 0 ]
