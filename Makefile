@@ -73,6 +73,14 @@ l4-mutant-proofs: l4-src
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json LANES=4 bash tests/mutants/reset_term.sh
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(L4_SRC)/design.json bash tests/mutants/adder_sum.sh
 
+# Release 2.1 draws the derivative's survivors, so the same proofs run on its patched copy.
+.PHONY: eco2-mutant-proofs
+eco2-mutant-proofs: FORMAL_BUILD = build/formal_eco2
+eco2-mutant-proofs: eco2-src
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(ECO2_SRC)/design.json LANES=4 bash tests/mutants/prove.sh @l4/mutants.txt
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(ECO2_SRC)/design.json LANES=4 bash tests/mutants/reset_term.sh
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(ECO2_SRC)/design.json bash tests/mutants/adder_sum.sh
+
 # SIGN-OFF
 # Rebuilds the 1.0 layout, the ECO, the 1.1 GHz grade, the four-lane derivative and its metal-only
 # revision from the sources, runs the sign-off command on all five and the project's own checks on every
@@ -591,3 +599,14 @@ eco2-rails:
 	python3 tools/rail_gaps.py $(L4_BUILD)/logs/2_floorplan.log $(ECO2_BUILD)/reports/rail_gaps.txt
 	python3 scripts/rail_segments.py --segments $(ECO2_BUILD)/reports/rail_gaps.txt --def $(ECO2_BUILD)/6_final.def \
 	  --ir $(SIGNOFF_IR) --lef $(GDS_LEF)
+
+# The worst setup and hold paths through each spare in use, at SS and FF, one corner a session.
+.PHONY: eco2-paths
+eco2-paths: eco2
+	for corner in SS FF; do \
+	  env LAYOUT_DB=$(ECO2_BUILD)/6_final.odb LAYOUT_SPEF=$(ECO2_BUILD)/6_final.spef CLOCK_CORNER=$$corner \
+	    ECO_CELLS=$(ECO2_BUILD)/eco2_spares_used.txt BUILD=$(ECO2_BUILD) SDC=$(SDC) \
+	    $(ROUTER) eco/eco2/paths.tcl > $(ECO2_BUILD)/logs/eco2_paths_$$corner.log 2>&1 \
+	    || { tail -n 30 $(ECO2_BUILD)/logs/eco2_paths_$$corner.log; exit 1; }; \
+	  cat $(ECO2_BUILD)/reports/eco2_paths_$$corner.txt; \
+	done

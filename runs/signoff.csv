@@ -97,3 +97,29 @@ ppe_l4,step_cycles_over_bound,197
 ppe_l4,synth_cells,65625
 ppe_l4,timed_endpoints,51747
 ppe_l4,wire_length_um,437583
+ppe_l4_eco2,bench_idle_end_ns,22024
+ppe_l4_eco2,bench_idle_start_ns,1024
+ppe_l4_eco2,bench_lanes,4
+ppe_l4_eco2,bench_load_end_ns,42673
+ppe_l4_eco2,bench_load_start_ns,3913
+ppe_l4_eco2,bench_quarter_end_ns,204133
+ppe_l4_eco2,bench_quarter_start_ns,53173
+ppe_l4_eco2,bench_readout_cycles_next,12
+ppe_l4_eco2,bench_readout_cycles_write,16
+ppe_l4_eco2,bench_revision,2
+ppe_l4_eco2,bench_step_cycles,1247
+ppe_l4_eco2,cell_area_um2,11245.9
+ppe_l4_eco2,core_area_um2,25204.7
+ppe_l4_eco2,die_area_um2,26322.8
+ppe_l4_eco2,excepted_endpoints,1804
+ppe_l4_eco2,exceptions,16
+ppe_l4_eco2,hold_slack_ns,0.005984
+ppe_l4_eco2,max_delays_ns,6
+ppe_l4_eco2,period_ns,1
+ppe_l4_eco2,power_mw,85.2676
+ppe_l4_eco2,readout_cycles_saved,4
+ppe_l4_eco2,setup_slack_ns,0.039041
+ppe_l4_eco2,step_cycles_over_bound,197
+ppe_l4_eco2,synth_cells,72736
+ppe_l4_eco2,timed_endpoints,51747
+ppe_l4_eco2,wire_length_um,437706

@@ -49,20 +49,27 @@ if {[info exists ::env(ECO_PREFIX)]} {
     select -type Inst -name $name -highlight 0
   }
 }
+# With ECO_NETS, only the changed nets keep their wires in this session, and M1 to M4 are drawn.
+set routed {}
 if {[info exists ::env(ECO_NETS)]} {
   set channel [open $::env(ECO_NETS)]
-  foreach name [read $channel] {
-    select -type Net -name $name -highlight 1
-  }
+  set changed [read $channel]
   close $channel
+  foreach net [$block getNets] {
+    if {[lsearch -exact $changed [$net getName]] < 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set routed {M1 M2 M3 M4 V1 V2 V3}
 }
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
-  lappend options [list Layers/$layer false]
+  lappend options [list Layers/$layer [expr {$layer in $routed}]]
 }
-foreach kind {Power Ground Signal Clock} {
+foreach kind {Power Ground Clock} {
   lappend options [list Nets/$kind false]
 }
+lappend options [list Nets/Signal [expr {[llength $routed] > 0}]]
 set width 1000
 if {[info exists ::env(LAYOUT_WIDTH)]} {
   set width $::env(LAYOUT_WIDTH)
