@@ -345,6 +345,95 @@ derivative as built.
      - sign-off's bench (4 lanes, a step of 1,247 bench cycles against at
        most 1,400), goals and ``rtl`` check of the derivative (run r08)
 
+Review of the metal-only revision
+---------------------------------
+
+Release 2.1 (REVISION reads 2, and a read of ACC_NEXT while READY is 0 sets
+REFUSED) is a metal-only change of the routed 2.0 layout, level
+``ppe_l4_eco2``. It was reviewed once before design work, from the
+requirements, the plan, the derivative's limits and the records of releases
+1.1 and 2.0. Each finding below is part of the revision as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR1
+     - Routing "only the changed nets" in the router's ECO mode on the
+       routed database also moves neighbours and clock trunks, whatever the
+       wire type or dont_touch (ECO 1 stripped 485 nets and routed 668
+       again for 188 cells). A change of a few tens of nets then passes twice
+       the plan's count, adds masks that a chip would remake, and can move
+       the insertion that a chip balanced to 2.0.
+     - serious
+     - Only the plan's nets are routed. A scratch session from the patched
+       DEF makes every other net special with its shapes as special wires,
+       routes the changed nets on M2 to M4 (M1 at the pins), and their
+       wiring is spliced into the patched DEF (``eco/eco2/route.tcl``,
+       ``eco/eco2/splice.py``). M5 to M7 and the vias above M4 are under the
+       frozen table's ``layers``, and each clock's mean insertion must stay
+       within 2 ps of 2.0's.
+     - the own layout check and GDS comparison (``make eco2-checks``, run
+       r09: 23 nets changed, all in the plan; masks M1 to M4 and V1 to V3),
+       sign-off's ``frozen`` check and ``nets_rerouted`` goal, and the
+       insertion of both layouts (``make eco2-insertion``)
+   * - MR2
+     - ``equiv`` needs a netlist with both the spare cells and the new
+       function. 2.0's netlist with the spares has 2.0's next state of
+       ``u_ring_node.refused`` and of the read data, and the patched copy's
+       synthesized netlist has the function but not the 170 spare flops.
+     - serious
+     - The revision writes its own netlist from its database before routing
+       (2.0's cells with the spares rewired) as ``files.synth``. ``equiv``
+       proves the layout equal to it, sign-off's ``rtl`` check and the own
+       proof compare it with the patched RTL.
+     - sign-off's ``equiv`` and ``rtl`` on 2.1 (run r09: no ring-node
+       register left to random cycles), the own proof (``make eco2-equiv``)
+       and the plan's proof of every endpoint in reach of the ring node
+   * - MR3
+     - The locked 1.1 bench patch expects REVISION to read 1 and REFUSED to
+       stay clear after an ACC_NEXT read with READY 0, so the locked bench
+       fails on 2.1's RTL.
+     - lesser
+     - The 2.1 bench patch (``eco/eco2/tb.patch``) changes exactly those
+       expectations, for 2.1 only, and touches no other check; the locked
+       files stay as they are.
+     - the bench on 2.1's RTL (sign-off's ``bench`` and gate simulation, run
+       r09); the locked bench on 2.0 (run r08); the list of changed checks in
+       run r09
+   * - MR4
+     - The plan had a set of REFUSED winning over a write of 1 "in the same
+       cycle", which cannot happen: the node takes one flit a cycle and every
+       cause of REFUSED comes from that flit. The real meeting is a STATUS
+       write of 1 in the flit right after a refused ACC_NEXT read.
+     - lesser
+     - The interface note's "Requests that meet" gains that row: REFUSED is
+       set by the read and cleared by the next flit's write, in ring order.
+     - ``limits``: an ACC_ADDR write, an ACC_NEXT read and a STATUS write on
+       three consecutive ring edges, once with a write of 0 (REFUSED stays
+       set) and once with 1 (REFUSED clear)
+   * - MR5
+     - The spare stage sets dont_touch on each spare gate and its tie net,
+       so reconnecting a spare errors out. The spare-island check requires
+       every spare input tied and output open, so it fails on the used
+       spares. Tying a replaced cell's inputs to a distant island adds nets
+       for nothing, and a rebuilt start that differs from 2.0 would make
+       "metal-only" judged against another base.
+     - lesser
+     - dont_touch is cleared on the spares in use and their tie nets. The
+       spare-island check takes the list of spares in use and checks that
+       each drives a net with no input left on its tie. The change replaces
+       no 2.0 cell, so none is left disconnected. The rebuilt 2.0 DEF is
+       checked against release 2.0's digest before the plan is applied.
+     - the spare-island check with the used list (``make eco2-checks``),
+       the start digest (``eco/eco2/start.sha256``, in the patch stage and in
+       CI)
+
 Mutants that the bench does not catch
 -------------------------------------
 

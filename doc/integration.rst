@@ -469,6 +469,67 @@ that the model keeps an arc at every scan port, including the chains that
 start or end on a spare flop. A fix that uses a spare flop must take it out
 of the functional line before the block is timed again.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only revision of the routed 2.0 layout, level
+``ppe_l4_eco2``. Every cell of 2.0, fill, taps and spares included, is the same
+cell in the same place, and only metal and via shapes on M1 to M4 changed.
+A chip takes it with new masks of those layers alone:
+
+=========  ==========================================  ===========================
+mask       content                                     shapes only in 2.0 / 2.1
+=========  ==========================================  ===========================
+M1, V1     pin access of the rewired cells             54 / 65 each
+M2         wires                                       255 / 270
+V2         vias                                        79 / 90
+M3         wires                                       177 / 401
+V3         vias                                        21 / 154
+M4         wires                                       34 / 246
+=========  ==========================================  ===========================
+
+No base layer, no wire or via above M4, no pin and no supply shape differs
+(``scripts/gds_layers.py`` on the two GDS files, run r09).
+
+Two things change in the ring node (Conesus-PPE interface, section Registers):
+
+- REVISION reads 2, against 1 in 2.0. ID still reads 0x50504504, so software
+  tells 2.1 from 2.0 by REVISION and the four-lane parts from 1.x by ID.
+- A read of ACC_NEXT while READY is 0 sets REFUSED. It still returns ACC_HI
+  and starts nothing. A host that clears REFUSED with a STATUS write in the
+  next flit finds it clear, since the node takes one flit a cycle.
+
+Every other register, the ports, the resets, the clocks and the scan chains
+behave as in 2.0. The views stand in ``views/2.1/``, written by
+``make eco2-views-commit``. The LEF, both SDC files and the scan order are
+byte for byte those of 2.0, so the chip's floorplan and routing to the block
+stay as they are. The Liberty models differ from 2.0's in the last digit of a
+few table indices, and the spare list ``ppe_spares.txt`` leaves out the ten
+spares that 2.1 uses.
+
+The change took ten spare gates in three islands of the top row, beside the
+ring node:
+
+=======================  ======  ============================================
+island                   used    function
+=======================  ======  ============================================
+``r12c03``               8       both NAND2, one NOR2, both INV, AOI22, OAI22:
+                                 the early ACC_NEXT read and the REVISION
+                                 read's bit 0
+``r12c04``               1       one NAND2: the REVISION address decode
+``r12c02``               2       one INV, OAI22: the REVISION read's bit 1
+=======================  ======  ============================================
+
+The changed paths are ring-to-ring at 10 ns. Through the spares the least
+setup margin is 9.08 ns at SS and the least hold margin 42.3 ps at FF, and
+every other path keeps 2.0's cells and margins. The mean insertion of each
+clock is within 0.1 ps of 2.0's at SS, TT and FF (``make eco2-insertion``,
+run r09), and the port budgets and the drop are 2.0's.
+
+85 islands with 1,265 spare cells are left. Island ``r12c03`` has one NOR2,
+both BUF, the XOR2, its clock gate and both flops left; its other logic cells
+are in use.
+
 Assumptions
 -----------
 

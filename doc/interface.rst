@@ -99,7 +99,7 @@ op    name              handling by this node
 Every flit sampled with ``ring_in_valid`` high on ``ring_clk`` edge ``n``
 leaves on ``ring_out_data`` with ``ring_out_valid`` high after edge ``n + 2``,
 in order and one per cycle. A read of an unmapped address (0x0E and above
-in 1.1, 0x0C and above in 1.0) returns 0, and a write to an unmapped address
+from 1.1 on, 0x0C and above in 1.0) returns 0, and a write to an unmapped address
 or a read-only field is ignored. During a ring
 reset and until the node is out of reset (the third ``ring_clk`` edge after
 ``ring_rst_n`` rises) flits are dropped and ``ring_out_valid`` is low.
@@ -109,9 +109,11 @@ Registers
 
 All registers are 32 bits. Fields not listed read as 0. "lock" is the
 configuration lock, held from an accepted START until the ring has seen the end
-of the run. The map is that of release 1.1; REVISION and ACC_NEXT are new in
-1.1, and every other register behaves as in 1.0. Only a read of ACC_NEXT has a
-side effect, so any other register may be read again or dumped safely.
+of the run. The map is that of releases 1.1, 1.2, 2.0 and 2.1; REVISION and
+ACC_NEXT are new in 1.1, and every other register behaves as in 1.0. Release
+2.1 changes two things, both in the ring node: REVISION reads 2, and a read of
+ACC_NEXT while READY is 0 sets REFUSED. Only a read of ACC_NEXT has a side
+effect, so any other register may be read again or dumped safely.
 
 =======  ============  ======  ==========  =========================================================
 addr     name          access  reset       fields
@@ -128,10 +130,14 @@ addr     name          access  reset       fields
 0x09     ACC_ADDR      RW      0           [6:0] ACC address, [31] READY (read only)
 0x0A     ACC_LO        R       0           [31:0] low half of the last ACC word read out
 0x0B     ACC_HI        R       0           [31:0] high half of the last ACC word read out
-0x0C     REVISION      R       1           [7:0] design revision, 1 (new in 1.1; 0 in 1.0)
+0x0C     REVISION      R       see below   [7:0] design revision (new in 1.1)
 0x0D     ACC_NEXT      R       0           [31:0] ACC_HI; with READY set, the read also starts the
                                            readout of the next word (new in 1.1)
 =======  ============  ======  ==========  =========================================================
+
+REVISION reads 0 in 1.0 (an unmapped address), 1 in 1.1, 1.2 and 2.0, and 2 in
+2.1. ID tells the two-lane parts (1.x) from the four-lane ones (2.x), and
+REVISION then tells 2.0 from 2.1.
 
 STATUS fields:
 
@@ -141,7 +147,8 @@ bits     name          meaning
 [0]      BUSY          the lock is held
 [1]      DONE          the last run has ended; cleared by an accepted START
 [2]      ABORTED       the last run was ended by ABORT or by a core reset; cleared by an accepted START
-[3]      REFUSED       sticky; a write or START was refused; cleared by writing 1 to it
+[3]      REFUSED       sticky; a write, START or (2.1) early ACC_NEXT read was refused; cleared by
+                       writing 1 to it
 [4]      CORE_READY    the ring sees the core out of reset and idle
 [13:8]   STEP          step index of the run in progress, or of the last one
 [30:16]  BLOCK         block index of the run in progress, or of the last one
@@ -171,7 +178,9 @@ A read of ACC_NEXT returns the value of ACC_HI. When READY is 1, the same read
 starts the readout of the next word, at ACC_ADDR[6:0] + 1 modulo 128, exactly
 as a write of that address to ACC_ADDR would: READY clears, ACC_ADDR[6:0] shows
 the new address, and ACC_LO and ACC_HI take the new word when it arrives. When
-READY is 0 the read returns ACC_HI and starts nothing. A write of ACC_ADDR must
+READY is 0 the read returns ACC_HI and starts nothing. In 2.1 it also sets
+REFUSED, so that a host that read too early, or after a core reset dropped its
+readout, can tell that the word it got is stale. A write of ACC_ADDR must
 follow READY = 1, since the readout that a stepping read starts stays pending
 for at least three ring cycles.
 
@@ -209,7 +218,11 @@ core reset during a run                             run aborted, ABORTED set, lo
 ring reset during a run                             run continues; ``done`` rises at its end
 write of ACC_ADDR while a readout started by        refused, REFUSED set; the stepped word loads
 ACC_NEXT is pending
-read of ACC_NEXT while READY is 0                   returns ACC_HI; no readout starts, REFUSED unchanged
+read of ACC_NEXT while READY is 0 (1.1 to 2.0)     returns ACC_HI; no readout starts, REFUSED unchanged
+read of ACC_NEXT while READY is 0 (2.1)             returns ACC_HI; no readout starts, REFUSED set
+STATUS write of 1 to REFUSED in the flit right      REFUSED set by the read, then cleared by the write, in ring
+after a refused ACC_NEXT read (2.1)                 order; the node takes one flit a cycle, so a set and a clear
+                                                    never meet in one cycle
 configuration write in the first ring cycle         accepted
 after ``done`` rises
 START in the first ring cycle after ``done`` rises  accepted
@@ -219,7 +232,8 @@ Figures
 -------
 
 The testbench prints ``FIGURE step_cycles N``, the mean step period of the
-sustained workload, and ``FIGURE lanes N``, read from the ID register.
+sustained workload, and ``FIGURE lanes N``, read from the ID register. From 2.1
+the ``workload`` run also prints ``FIGURE revision N``, read from REVISION.
 
 From 1.1 the ``workload`` run also sweeps all 128 ACC words once with each
 readout method and prints ``FIGURE readout_cycles_write N`` (write of ACC_ADDR,

@@ -609,3 +609,19 @@ tied low. ``constraints/spares_shift.sdc`` takes the gate outputs as free, so
 every shift path through a spare flop is timed. Taking the tied enables as
 free instead, the first form, left them as 85 endpoints that no path reaches
 in each mode.
+
+Metal-only revision (release 2.1)
+---------------------------------
+
+Release 2.1 changes the ring node on the routed 2.0 layout without touching a
+base layer. REVISION reads 2, and a read of ACC_NEXT while READY is 0 sets
+REFUSED (Conesus-PPE interface, section Registers). The change is planned by
+comparing the patched RTL's synthesized netlist with 2.0's. Three registers
+change their next state: ``u_ring_node.refused`` and bits 0 and 1 of the read
+response. Each new next state is built from the 2.0 one and a few 2.0 nets
+found by their function (the read strobe, partial address decodes, READY and
+the ring reset), so no 2.0 cell is replaced. That takes ten spare gates, all
+within 14 um of the ring node, and 23 nets whose pins change. Those nets alone
+are routed again on M2 to M4 while every other net is held, so the base layers,
+M5 to M7, the clock tree and the insertion stay 2.0's. A chip remakes the M1 to
+M4 and V1 to V3 masks. The layout and its proofs are described in run r09.

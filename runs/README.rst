@@ -136,3 +136,12 @@ macros, in um2.
      - 0
      - 14,837 (cells 11,246, derivative)
      - ``release_2.0.rst``
+   * - r09, release 2.1 (metal-only), working tree
+     - 23 nets routed again on M2 to M4, full sign-off of 2.1
+     - +39.0 (sign-off)
+     - 0
+     - +6.1 at FF (sign-off)
+     - 0 (23 nets)
+     - 0
+     - 14,837 (cells 11,246, as 2.0)
+     - ``r09_metal_eco.rst``
