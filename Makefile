@@ -441,9 +441,11 @@ eco2-src:
 	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
 
 ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+# Every make in the revision's folder treats its database as given, so that no stage of the
+# derivative's flow runs there.
 ECO2_MAKE = $(MAKE) BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" LANES=4 FLOW_SETTINGS=$(L4_SETTINGS) \
             VIEW_MODEL_MODES="func shift" VIEW_SDC_func=$(L4_BUILD)/views_func.sdc \
-            VIEW_SDC_shift=$(L4_BUILD)/views_shift.sdc
+            VIEW_SDC_shift=$(L4_BUILD)/views_shift.sdc -o $(ECO2_BUILD)/6_eco.odb
 
 # The plan compares the routed derivative's netlist with the synthesized netlist of the patched copy,
 # and proves the new logic of eco/eco2/gates.txt on the nearest free spare cells.
@@ -500,10 +502,10 @@ eco2: l4 eco2-src
 # The chains are those of 2.0, and the spare list leaves out the spares in use.
 eco2-layout: $(ECO2_BUILD)/6_eco2.odb
 	cmp -s $(ECO2_BUILD)/6_eco2.odb $(ECO2_BUILD)/6_eco.odb || cp $(ECO2_BUILD)/6_eco2.odb $(ECO2_BUILD)/6_eco.odb
-	$(ECO2_MAKE) final views $(ECO2_BUILD)/6_final.spef -o $(ECO2_BUILD)/6_eco.odb
+	$(ECO2_MAKE) final views $(ECO2_BUILD)/6_final.spef
 	cmp -s $(L4_BUILD)/reports/scan_order.txt $(ECO2_BUILD)/reports/scan_order.txt \
 	  || cp $(L4_BUILD)/reports/scan_order.txt $(ECO2_BUILD)/reports/scan_order.txt
-	$(MAKE) $(ECO2_BUILD)/reports/spare_list.txt
+	$(ECO2_MAKE) $(ECO2_BUILD)/reports/spare_list.txt
 
 $(ECO2_BUILD)/reports/spare_list.txt: $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/eco2_spares_used.txt scripts/spare_list.py
 	python3 scripts/spare_list.py $(ECO2_BUILD)/6_final.def $(addprefix --lef ,$(LEF)) \
