@@ -38,18 +38,23 @@ results=$logs/sources.tsv
 
 # SIGN-OFF CHECKS OF THE SOURCES
 # Lock, design, bench, coverage and mutants of 1.0, the ECO, the grade (its bench at 909 ps), the
-# derivative (at 4 lanes) and release 2.1. The grade's flow through placement runs in make signoff.
+# derivative (at 4 lanes) and release 2.1, in two lanes. The grade's flow through placement runs in
+# make signoff.
 source_checks() {
   results=$logs/source_checks.tsv
   step "sign-off lock, design, bench, coverage, mutants" signoff_verdict --only lock,design,bench,coverage,mutants
+  step "revision sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/ppe_l4_eco2.toml --only lock,design,bench,coverage,mutants
+}
+
+copy_checks() {
+  results=$logs/copy_checks.tsv
   step "ECO 1 sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/ppe_eco1.toml --only lock,design,bench,coverage,mutants
   step "grade sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/ppe_1100.toml --only lock,design,bench,coverage,mutants
   step "derivative sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/ppe_l4.toml --only lock,design,bench,coverage,mutants
-  step "revision sign-off lock, design, bench, coverage, mutants" \
-    signoff run signoff/ppe_l4_eco2.toml --only lock,design,bench,coverage,mutants
 }
 
 # FLOWS
@@ -79,20 +84,23 @@ flows() {
 
 source_checks > "$logs/source_checks.log" 2>&1 &
 checks=$!
+copy_checks > "$logs/copy_checks.log" 2>&1 &
+copies=$!
 flows > "$logs/flows.log" 2>&1 &
 flow=$!
 wait $checks
+wait $copies
 wait $flow
 
 # SUMMARY
-for lane in sources source_checks flows; do
+for lane in sources source_checks copy_checks flows; do
   cat "$logs/$lane.log"
 done
 cat "$logs"/*.tsv > "$logs/results.tsv"
 passed=$(grep -c '^PASS' "$logs/results.tsv")
 failed=$(grep -c '^FAIL' "$logs/results.tsv")
-echo "=== steps (sources first, then sign-off checks and flows side by side)"
-for lane in sources source_checks flows; do
+echo "=== steps (sources first, then three lanes side by side)"
+for lane in sources source_checks copy_checks flows; do
   awk -F '\t' '{ printf "%5d s  %s  %s\n", $2, $1, $3 }' "$logs/$lane.tsv"
 done
 grep '^FAIL' "$logs/results.tsv" | cut -f 3 | sed 's/^/FAILED: /'
