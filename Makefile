@@ -503,8 +503,10 @@ eco2: l4 eco2-src
 eco2-layout: $(ECO2_BUILD)/6_eco2.odb
 	cmp -s $(ECO2_BUILD)/6_eco2.odb $(ECO2_BUILD)/6_eco.odb || cp $(ECO2_BUILD)/6_eco2.odb $(ECO2_BUILD)/6_eco.odb
 	$(ECO2_MAKE) final views $(ECO2_BUILD)/6_final.spef
-	cmp -s $(L4_BUILD)/reports/scan_order.txt $(ECO2_BUILD)/reports/scan_order.txt \
-	  || cp $(L4_BUILD)/reports/scan_order.txt $(ECO2_BUILD)/reports/scan_order.txt
+	for report in scan_order.txt scan_chains.txt; do \
+	  cmp -s $(L4_BUILD)/reports/$$report $(ECO2_BUILD)/reports/$$report \
+	    || cp $(L4_BUILD)/reports/$$report $(ECO2_BUILD)/reports/$$report || exit 1; \
+	done
 	$(ECO2_MAKE) $(ECO2_BUILD)/reports/spare_list.txt
 
 $(ECO2_BUILD)/reports/spare_list.txt: $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/eco2_spares_used.txt scripts/spare_list.py
