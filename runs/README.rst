@@ -145,3 +145,13 @@ macros, in um2.
      - 0
      - 14,837 (cells 11,246, as 2.0)
      - ``r09_metal_eco.rst``
+   * - release 2.1, clean checkout
+     - routed, full sign-off of 1.0, 1.1, the grade, the derivative and 2.1
+       with the release bars
+     - +39.0 (sign-off, 2.1)
+     - 0
+     - +6.1 at FF (sign-off, 2.1)
+     - 0
+     - 0
+     - 14,837 (cells 11,246, 2.1)
+     - ``release_2.1.rst``
