@@ -273,3 +273,27 @@ Not run or open
 
 .. image:: images/r09_metal_eco_region.png
    :width: 520
+
+Correction to "Changed paths"
+-----------------------------
+
+The excerpt under "Changed paths" shows the worst hold path through
+``nand20`` (73.6 ps), not the path of least margin that its text names. The
+42.3 ps path runs from the crossing's readout flag through the AOI22 and the
+inverter into ``refused`` (``build/ppe_l4_eco2/reports/eco2_paths_FF.rpt`` of
+the same run r09, at FF):
+
+.. code-block:: text
+
+   Startpoint: u_cdc.readout_pending$_SDFF_PP0_ (ring_clk)
+   Endpoint: u_ring_node.refused$_SDFFE_PP0P_ (ring_clk)
+     31.7  102.3 ^ u_cdc.readout_pending$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+      9.6  112.0 v _071937_/Y (INVx1_ASAP7_75t_L)
+     17.0  129.0 v _109810_/Y (AO332x1_ASAP7_75t_SL)
+      3.1  132.1 ^ spare_r12c03_aoi22/Y (AOI22x1_ASAP7_75t_L)
+      3.1  135.2 v spare_r12c03_inv1/Y (INVx2_ASAP7_75t_L)
+           135.2   data arrival time
+            92.9   data required time
+            42.3   slack (MET)
+
+The table and the figures of the record are unchanged.
