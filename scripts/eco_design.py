@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period and target in ns")
     parser.add_argument("--sdc", action="append", help="the flow's constraints, in place of the released ones")
+    parser.add_argument("--macros", nargs="+", help="the macro cells of the copy, in place of the released ones")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -40,6 +41,8 @@ def main():
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(period)
     if args.sdc:
         design["flow"]["sdc"] = args.sdc
+    if args.macros:
+        design["macros"] = args.macros
     print(json.dumps(design, indent=2))
 
 
