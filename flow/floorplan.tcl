@@ -75,6 +75,13 @@ proc snap {value step} {
 
 set west_x $core_lx
 set east_x [expr {$core_lx + [snap [expr {$core_ux - $core_lx - [lindex $size(work0) 0]}] $site_width]}]
+if {$macro_x_grid > 0} {
+  # The macro grid's M5 straps are snapped to the die's track grid, so a macro off that grid meets its
+  # straps shifted against its M4 rails, and the vias at the rails' ends are dropped.
+  while {abs($east_x / $macro_x_grid - round($east_x / $macro_x_grid)) > 1e-6} {
+    set east_x [expr {$east_x - $site_width}]
+  }
+}
 # SPEC's lowest pin lies 48 nm above its edge, and CAP's M4 obstruction fills CAP to its edge, so
 # abutted, the wire into that pin broke the 72 nm spacing to wide metal. Two M4 pitches part them.
 set stack_gap [expr {2 * $macro_grid}]
@@ -120,7 +127,7 @@ foreach role [lsort [array names macro_inst]] {
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $row_halo_y
 
 # NARROW GAPS
 # Rows narrower than narrow_gap between a macro and the core edge or another macro are left

@@ -13,6 +13,8 @@ set core_outline {125.334 187.920} ;# {width height} in um, frozen at RTL freeze
 set core_margin {1.404 2.16}     ;# die to core, on the site and row grids
 set work_layout pairs            ;# WORK macros in the east column: abutted pairs, or spread with equal gaps
 set macro_halo 2.0
+set row_halo_y 2.0              ;# rows cut above and below each macro
+set macro_x_grid 0               ;# east column x on this grid as well as the site grid, if above 0
 set macro_band 5.0               ;# interface registers along each macro pin edge
 set narrow_gap 14.0              ;# rows in a narrower gap get no taps
 set tap_distance 25.0

@@ -135,15 +135,18 @@ def via_cuts(item, cuts_of):
         y0 = -(rows * height + (rows - 1) * int(spacing[2])) / 2 + height / 2
         if origin:
             x0, y0 = x0 + int(origin[1]), y0 + int(origin[2])
-        cuts_of[name] = {stack[2]: [(x0 + column * step_x, y0 + row * step_y)
-                                    for row in range(rows) for column in range(columns)]}
+        centers = [(x0 + column * step_x, y0 + row * step_y) for row in range(rows) for column in range(columns)]
+        cuts_of[name] = {stack[2]: [(x - width / 2, y - height / 2, x + width / 2, y + height / 2)
+                                    for x, y in centers]}
         return
     rects = re.findall(r"\+ RECT (\S+) (?:\+ MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
     if not rects or "+ POLYGON" in item:
         raise Failure(f"via {name}: unread via")
     cuts_of[name] = {}
     for layer, x1, y1, x2, y2 in rects:
-        cuts_of[name].setdefault(layer, []).append(((int(x1) + int(x2)) / 2, (int(y1) + int(y2)) / 2))
+        x1, x2 = sorted((int(x1), int(x2)))
+        y1, y2 = sorted((int(y1), int(y2)))
+        cuts_of[name].setdefault(layer, []).append((x1, y1, x2, y2))
 
 
 def special_wires(item):
@@ -186,6 +189,8 @@ def read_def(path, masters, segments, cut_names):
             elif line.startswith("VIAS "):
                 for item in def_items(layout, "VIAS"):
                     via_cuts(item, cuts_of)
+                cuts_of = {name: {layer: [((x1 + x2) / 2, (y1 + y2) / 2) for x1, y1, x2, y2 in rects]
+                                  for layer, rects in layers.items()} for name, layers in cuts_of.items()}
             elif line.startswith("COMPONENTS "):
                 components = 0
                 for item in def_items(layout, "COMPONENTS"):
