@@ -11,15 +11,26 @@ SEED = 20240601
 TOTAL_WORDS = 1160
 QAM_LEVELS = (-27, -9, 9, 27)
 
-# name: (num_steps, num_blocks, guard)
+# name: (num_steps, num_blocks, guard, step capacity of the design)
+# The cases share one generator, so a new case goes at the end.
 CASES = {
-    "workload": (16, 2, 8),
-    "steps64": (64, 1, 0),
-    "steps1": (1, 1, 127),
-    "fullscale": (4, 2, 0),
-    "small": (2, 1, 4),
-    "blocks4": (3, 4, 16),
+    "workload": (16, 2, 8, 64),
+    "steps64": (64, 1, 0, 64),
+    "steps1": (1, 1, 127, 64),
+    "fullscale": (4, 2, 0, 64),
+    "small": (2, 1, 4, 64),
+    "blocks4": (3, 4, 16, 64),
+    "steps128": (128, 2, 8, 128),
+    "quadrature": (4, 1, 0, 64),
 }
+
+# Samples of u_corr1, and the propagate term of bits 22 to 25 of its adder tree (merge level 1, bit 25)
+SECOND_LANE_FIRST = 128
+CARRY_LOW = 18
+CARRY_HIGH = 22
+STUCK_PROPAGATE = (1, 25)
+QUADRATURE_GAIN = 4
+QUADRATURE_TRIES = 40
 
 
 def capture_word(ref_x, ref_y, res_x, res_y, reserved=0):
@@ -89,35 +100,100 @@ def fullscale_blocks(rng):
     return first + second
 
 
+# QUADRATURE BLOCK
+
+def quadrature_block(rng):
+    """Residual X a quarter turn behind reference X, residual Y a quarter turn ahead of reference Y.
+
+    The imaginary term of X is then positive and that of Y negative and about
+    four times larger, so u_corr1 adds words of both signs in every cycle
+    while its imaginary sum falls through -2^21 towards -2^22.
+    """
+    def turned(value, gain):
+        return (gain * value[1] + rng.randint(-8, 8), -gain * value[0] + rng.randint(-8, 8))
+
+    words = []
+    for _ in range(256):
+        ref_x = (rng.choice(QAM_LEVELS), rng.choice(QAM_LEVELS))
+        ref_y = (rng.choice(QAM_LEVELS), rng.choice(QAM_LEVELS))
+        res_x = turned(ref_x, 1)
+        res_y = turned(ref_y, -QUADRATURE_GAIN)
+        words.append(capture_word(ref_x, ref_y, res_x, res_y, rng.getrandbits(8)))
+    return words
+
+
+def first_fault(streams, guard):
+    """Operands (t, a, b) of the first addition of u_corr1's imaginary sum that the stuck term changes.
+
+    Up to that addition the faulty sum runs as the clean one. Returns None if
+    the clean and the faulty sum end equal.
+    """
+    trace = []
+    clean = ppe_model.running_sum(streams, guard, SECOND_LANE_FIRST, 1, trace=trace)
+    planted = ppe_model.running_sum(streams, guard, SECOND_LANE_FIRST, 1, STUCK_PROPAGATE)
+    if planted == clean:
+        return None
+    for t, a, b in trace:
+        if ppe_model.prefix_add(a, b, 48, STUCK_PROPAGATE) != ppe_model.prefix_add(a, b, 48):
+            return t, a, b
+    return None
+
+
+def carry_stops_in_every_step(cfg, capture):
+    """True if every step's imaginary ACC word shows the stuck term through a stopped carry.
+
+    In each step the first addition that the fault changes must have a carry
+    generated in bits 18 to 21 that stops in bits 22 to 25, and the step's
+    sum must end different.
+    """
+    spec = ppe_model.forward(capture)
+    for step in range(cfg["num_steps"]):
+        streams = ppe_model.inverse_streams(spec, ppe_model.coefficient(cfg, step))
+        fault = first_fault(streams, cfg["guard"])
+        if fault is None or not ppe_model.stopped_carry(fault[1], fault[2], CARRY_LOW, CARRY_HIGH):
+            return False
+    return True
+
+
 # CASE FILE
 
-def make_case(name, rng):
-    num_steps, num_blocks, guard = CASES[name]
+def case_config(name, rng):
+    num_steps, num_blocks, guard, _ = CASES[name]
+    cfg = {"num_steps": num_steps, "num_blocks": num_blocks, "guard": guard, "step_gap": 0}
     if name == "fullscale":
-        phase_start = 1 << 15
-        phase_step = (1 << 24) - (1 << 16)
-        capture = fullscale_blocks(rng)
-    else:
-        phase_start = rng.getrandbits(24)
-        phase_step = rng.getrandbits(24)
-        capture = [word for _ in range(num_blocks) for word in random_block(rng)]
-    cfg = {
-        "num_steps": num_steps,
-        "num_blocks": num_blocks,
-        "guard": guard,
-        "phase_start": phase_start,
-        "phase_step": phase_step,
-        "step_gap": 0,
-    }
-    acc = ppe_model.run(cfg, capture)
-    header = [num_steps, num_blocks, guard, phase_start, phase_step, 0, 0, 0]
-    expected = [acc.get(address, 0) for address in range(128)]
+        cfg["phase_start"] = 1 << 15
+        cfg["phase_step"] = (1 << 24) - (1 << 16)
+        return cfg, fullscale_blocks(rng)
+    if name == "quadrature":
+        for _ in range(QUADRATURE_TRIES):
+            cfg["phase_start"] = rng.getrandbits(24)
+            cfg["phase_step"] = rng.getrandbits(24)
+            capture = quadrature_block(rng)
+            if carry_stops_in_every_step(cfg, capture):
+                return cfg, capture
+        raise RuntimeError(f"no quadrature block in {QUADRATURE_TRIES} tries stops a carry in bits 22 to 25")
+    cfg["phase_start"] = rng.getrandbits(24)
+    cfg["phase_step"] = rng.getrandbits(24)
+    return cfg, [word for _ in range(num_blocks) for word in random_block(rng)]
+
+
+def make_case(name, rng):
+    num_steps, num_blocks, guard, capacity = CASES[name]
+    cfg, capture = case_config(name, rng)
+    acc = ppe_model.run(cfg, capture, capacity=capacity)
+
+    # Word 6 gives the ACC length, with 0 kept for the 128 words of 64 steps
+    length = 2 * capacity
+    header = [num_steps, num_blocks, guard, cfg["phase_start"], cfg["phase_step"], 0,
+              0 if length == 128 else length, 0]
+    expected = [acc.get(address, 0) for address in range(length)]
     words = header + expected + capture
+    assert len(words) <= TOTAL_WORDS, f"case {name} takes {len(words)} words"
     words += [0] * (TOTAL_WORDS - len(words))
-    lines = [
-        "// Generated by model/gen_cases.py; do not edit.",
-        f"// {name}: NUM_STEPS {num_steps}, NUM_BLOCKS {num_blocks}, GUARD {guard}",
-    ]
+    title = f"// {name}: NUM_STEPS {num_steps}, NUM_BLOCKS {num_blocks}, GUARD {guard}"
+    if length != 128:
+        title += f", ACC {length} words"
+    lines = ["// Generated by model/gen_cases.py; do not edit.", title]
     lines += [f"{word:016x}" for word in words]
     return "\n".join(lines) + "\n"
 

@@ -178,14 +178,22 @@ def inverse_streams(spec, coef):
 
 # CORRELATION
 
-def corr_term(ax, ay, rx, ry):
-    """Correlator term e = conj(Rx) Tx + conj(Ry) Ty, exact."""
+def polarization_terms(ax, ay, rx, ry):
+    """Terms conj(Rx) Tx and conj(Ry) Ty as ((re, im) of x, (re, im) of y), exact."""
     power = ax[0] * ax[0] + ax[1] * ax[1] + ay[0] * ay[0] + ay[1] * ay[1]
     power_rounded = cr(power, 8)
-    tx = (cr(power_rounded * ax[0], 10), cr(power_rounded * ax[1], 10))
-    ty = (cr(power_rounded * ay[0], 10), cr(power_rounded * ay[1], 10))
-    e_re = rx[0] * tx[0] + rx[1] * tx[1] + ry[0] * ty[0] + ry[1] * ty[1]
-    e_im = rx[0] * tx[1] - rx[1] * tx[0] + ry[0] * ty[1] - ry[1] * ty[0]
+    terms = []
+    for a, r in ((ax, rx), (ay, ry)):
+        target = (cr(power_rounded * a[0], 10), cr(power_rounded * a[1], 10))
+        terms.append((r[0] * target[0] + r[1] * target[1], r[0] * target[1] - r[1] * target[0]))
+    return tuple(terms)
+
+
+def corr_term(ax, ay, rx, ry):
+    """Correlator term e = conj(Rx) Tx + conj(Ry) Ty, exact."""
+    (x_re, x_im), (y_re, y_im) = polarization_terms(ax, ay, rx, ry)
+    e_re = x_re + y_re
+    e_im = x_im + y_im
     assert abs(e_re) <= TERM_BOUND and abs(e_im) <= TERM_BOUND, \
         f"correlator term ({e_re}, {e_im}) exceeds 2^38 (ax={ax}, ay={ay}, rx={rx}, ry={ry})"
     return e_re, e_im
@@ -211,17 +219,101 @@ def step_sum(streams, guard):
     return tuple(lanes), (block_re, block_im)
 
 
+# RUNNING SUM IN THE ADDER
+
+def prefix_add(a, b, width=48, stuck=None):
+    """a + b modulo 2^width through the Kogge-Stone tree of ppe_prefix_adder.
+
+    stuck = (level, position) holds the group propagate term that the tree
+    merges at that level and position at 1, as a planted fault would.
+    """
+    levels = (width - 1).bit_length()
+    generate = [(a >> i) & (b >> i) & 1 for i in range(width)]
+    propagate = [((a ^ b) >> i) & 1 for i in range(width)]
+    for level in range(levels):
+        span = 1 << level
+        generate = [generate[i] | (propagate[i] & generate[i - span]) if i >= span else generate[i]
+                    for i in range(width)]
+        merged = [propagate[i] & propagate[i - span] if i >= span else propagate[i] for i in range(width)]
+        if stuck is not None and stuck[0] == level and stuck[1] >= span:
+            merged[stuck[1]] = 1
+        propagate = merged
+    carries = sum(generate[i] << (i + 1) for i in range(width - 1))
+    return (a ^ b ^ carries) & ((1 << width) - 1)
+
+
+def running_sum(streams, guard, first, part, stuck=None, trace=None):
+    """Lane sum of samples first to first + 127 as the correlator adds it.
+
+    Each cycle the terms of both polarizations join the running sum in
+    carry-save form, and the prefix adder resolves the two words. part 0 is
+    the real sum and 1 the imaginary one. trace, if given, collects the
+    adder's operands (a, b) of every counted sample.
+    """
+    mask = (1 << 48) - 1
+    total = 0
+    for t in range(first, first + 128):
+        if not guard <= t <= 255 - guard:
+            continue
+        terms = polarization_terms(*(streams[stream][t] for stream in range(4)))
+        x_term = terms[0][part] & mask
+        y_term = terms[1][part] & mask
+        a = total ^ x_term ^ y_term
+        b = (((total & x_term) | (total & y_term) | (x_term & y_term)) << 1) & mask
+        if trace is not None:
+            trace.append((t, a, b))
+        total = prefix_add(a, b, 48, stuck)
+    return signed(total, 48)
+
+
+def stopped_carry(a, b, low, high):
+    """True if a + b generates a carry in bits low to high - 1 that stops in bits high to 2 high - low - 1.
+
+    This is the carry that a group propagate term of those upper bits, stuck
+    at 1, lets through.
+    """
+    def group(first, last):
+        generate = 0
+        propagate = 1
+        for i in range(first, last + 1):
+            bit_a = (a >> i) & 1
+            bit_b = (b >> i) & 1
+            generate = (bit_a & bit_b) | ((bit_a ^ bit_b) & generate)
+            propagate &= bit_a ^ bit_b
+        return generate, propagate
+
+    size = high - low
+    lower_generate, _ = group(low, high - 1)
+    upper_generate, upper_propagate = group(high, high + size - 1)
+    return bool(lower_generate and not upper_propagate and not upper_generate)
+
+
 # RUN
 
 def coefficient(cfg, step):
     return (cfg["phase_start"] + step * cfg["phase_step"]) & 0xFFFFFF
 
 
-def run(cfg, words, observer=None):
-    """ACC after a run as {address: unsigned 64-bit value}, written addresses only."""
+def acc_address(step, imaginary):
+    """ACC address {step[6], imaginary, step[5:0]} of a step's real or imaginary sum."""
+    return ((step >> 6) << 7) | (imaginary << 6) | (step & 63)
+
+
+def acc_words(header_word):
+    """ACC words of a case from word 6 of its header, where 0 stands for 128."""
+    return header_word or 128
+
+
+def run(cfg, words, observer=None, capacity=64):
+    """ACC after a run as {address: unsigned 64-bit value}, written addresses only.
+
+    capacity is the largest NUM_STEPS of the design, 64 or 128, with ACC
+    twice as many words.
+    """
     num_steps = cfg["num_steps"]
     num_blocks = cfg["num_blocks"]
-    assert 1 <= num_steps <= 64 and 1 <= num_blocks <= 32768, "configuration out of range"
+    assert capacity in (64, 128), "step capacity is 64 or 128"
+    assert 1 <= num_steps <= capacity and 1 <= num_blocks <= 32768, "configuration out of range"
     assert len(words) >= 256 * num_blocks, "not enough capture words"
     acc = {}
     for block in range(num_blocks):
@@ -234,7 +326,7 @@ def run(cfg, words, observer=None):
             lanes, (sum_re, sum_im) = step_sum(streams, cfg["guard"])
             if observer is not None:
                 observer("step", block, step, (coef, lanes, (sum_re, sum_im)))
-            for address, value in ((step, sum_re), (64 + step, sum_im)):
+            for address, value in ((acc_address(step, 0), sum_re), (acc_address(step, 1), sum_im)):
                 total = value if block == 0 else acc[address] + value
                 assert abs(total) <= ACC_BOUND, f"ACC[{address}] = {total} exceeds 2^61"
                 acc[address] = total
@@ -295,8 +387,9 @@ def read_case(path):
         "phase_step": words[4],
         "step_gap": words[5],
     }
-    expected = words[8:136]
-    capture = words[136:136 + 256 * cfg["num_blocks"]]
+    length = acc_words(words[6])
+    expected = words[8:8 + length]
+    capture = words[8 + length:8 + length + 256 * cfg["num_blocks"]]
     return cfg, expected, capture
 
 
@@ -323,11 +416,11 @@ def dump(case_path, out_dir):
         (out / f"time_{name}.hex").write_text(
             "".join(f"{rot_word(tuple(streams[s][t] for s in range(4))):028x}\n" for t in range(256)))
 
-    acc = run(cfg, capture, observer)
+    acc = run(cfg, capture, observer, capacity=len(expected) // 2)
     (out / "steps.txt").write_text("\n".join(step_lines) + "\n")
-    acc_words = [acc.get(address, 0) for address in range(128)]
-    (out / "acc.hex").write_text("".join(f"{value:016x}\n" for value in acc_words))
-    mismatches = [a for a in range(128) if (a % 64) < cfg["num_steps"] and acc_words[a] != expected[a]]
+    words = [acc.get(address, 0) for address in range(len(expected))]
+    (out / "acc.hex").write_text("".join(f"{value:016x}\n" for value in words))
+    mismatches = [a for a in range(len(expected)) if a in acc and words[a] != expected[a]]
     print(f"{case_path}: {len(mismatches)} ACC mismatches against the case file")
     return 1 if mismatches else 0
 
