@@ -82,22 +82,23 @@ eco2-mutant-proofs: eco2-src
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(ECO2_SRC)/design.json bash tests/mutants/adder_sum.sh
 
 # SIGN-OFF
-# Rebuilds the 1.0 layout, the ECO, the 1.1 GHz grade, the four-lane derivative and its metal-only
-# revision from the sources, runs the sign-off command on all five and the project's own checks on every
-# layout beside it. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and the release target runs the
+# Rebuilds the 1.0 layout, the ECO, the 1.1 GHz grade, the four-lane derivative, its metal-only revision
+# and the deeper-accumulator derivative from the sources, runs the sign-off command on all six and the
+# project's own checks on every layout beside it. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and the release target runs the
 # release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks release
-signoff: layout eco1 grade l4 eco2
+signoff: layout eco1 grade l4 eco2 s128
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) own-checks eco1-checks grade-checks l4-checks eco2-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) own-checks eco1-checks grade-checks l4-checks eco2-checks s128-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_1100.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_l4.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_l4_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ppe_s128.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco2-rails >> $(BUILD)/logs/own_checks.log 2>&1 || status=1; \
 	if wait $$checks; then echo "own checks: PASS"; else echo "own checks: FAIL ($(BUILD)/logs/own_checks.log)"; status=1; fi; \
 	grep -h '^\(PASS\|FAIL\)' $(BUILD)/logs/own_checks.log; \
@@ -315,6 +316,11 @@ clock-insertion:
 grade-ci-flow: grade-src
 	$(GRADE_MAKE) ci-flow
 
+# CI holds the grade's constraints to its limits on the synthesized netlist.
+.PHONY: grade-synth
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
 grade-equiv: grade-src
 	$(GRADE_MAKE) equiv
 
@@ -387,6 +393,8 @@ l4-checks: l4
 	  --def $(L4_BUILD)/6_final.def --spef $(L4_BUILD)/6_final.spef --bench $(L4_SRC)/tb/ppe_tb.sv \
 	  --idle-from-figures --limits signoff/ppe_l4.limits.toml
 	$(L4_MAKE) clock-insertion
+	$(MAKE) l4-equiv
+	signoff run signoff/ppe_l4.toml --early $(L4_BUILD)/4_place.def --out build/signoff/ppe_l4.early
 
 # The idle clock gates at 4 lanes, with a lane-3 gate among the plants.
 .PHONY: l4-gate-idle
@@ -396,6 +404,11 @@ l4-gate-idle: l4-src
 # CI takes the derivative through placement with both equivalence proofs.
 l4-ci-flow: l4-src
 	$(L4_MAKE) ci-flow
+
+# CI holds the derivative's constraints to its limits on the synthesized netlist.
+.PHONY: l4-synth
+l4-synth: l4-src
+	$(L4_MAKE) synth
 
 l4-equiv: l4-src
 	$(L4_MAKE) equiv
@@ -592,6 +605,128 @@ eco2-image: eco2
 	for image in 6_final_record 6_eco2_region; do \
 	  convert $(ECO2_BUILD)/reports/$$image.png -colors 256 PNG8:$(ECO2_BUILD)/reports/$$image.png || exit 1; \
 	done
+
+# DEEPER-ACCUMULATOR DERIVATIVE (RELEASE 3.0)
+# Release 2.1's function at four lanes with up to 128 steps, ACC in a 256x64 macro, in its own outline.
+# Its sources are the 2.1 copy with the derivative's own patches on top, and its flow settings are its
+# own.
+S128_BUILD ?= build/ppe_s128
+S128_SRC = $(S128_BUILD)/src
+S128_SETTINGS = flow_s128/settings.tcl
+S128_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard flow_s128/*.patch))
+
+.PHONY: s128-src
+s128-src:
+	$(call patched_copy,$(S128_SRC),$(S128_PATCHES),--macros fakeram_256x64 fakeram_256x128 fakeregfile_128x64)
+
+S128_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(S128_SRC)/design.json"))["files"]))')
+S128_MAKE = $(MAKE) BUILD=$(S128_BUILD) RTL="$(S128_RTL)" LANES=4 FLOW_SETTINGS=$(S128_SETTINGS) \
+            VIEW_MODEL_MODES="func shift" VIEW_SDC_func=$(S128_BUILD)/views_func.sdc \
+            VIEW_SDC_shift=$(S128_BUILD)/views_shift.sdc
+
+# The views are written from each mode's constraints with the spare cells' lines, as the four-lane
+# derivative's are.
+$(S128_BUILD)/views_func.sdc: constraints/func.sdc constraints/spares_views.sdc
+	cat $^ > $@
+
+$(S128_BUILD)/views_shift.sdc: constraints/shift.sdc constraints/spares_shift.sdc
+	cat $^ > $@
+
+.PHONY: s128 s128-synth
+s128-synth: s128-src
+	$(S128_MAKE) synth
+
+s128: s128-src
+	$(S128_MAKE) layout $(S128_BUILD)/6_final.spef
+	$(MAKE) $(S128_BUILD)/reports/spare_list.txt
+
+$(S128_BUILD)/reports/spare_list.txt: $(S128_BUILD)/6_final.def scripts/spare_list.py
+	python3 scripts/spare_list.py $(S128_BUILD)/6_final.def $(addprefix --lef ,$(LEF)) --target s128 --out $@
+
+# The own checks on the derivative's layout: its outline and 52% within one point, its spare islands,
+# the chains with the spare flops in them, power with its own macro figures, no rail without a via up,
+# and both equivalence proofs.
+S128_FLOORPLAN_SETTINGS = --settings flow/setup.tcl --settings $(S128_SETTINGS)
+
+.PHONY: s128-checks s128-gate-idle s128-rails s128-ci-flow s128-equiv s128-slack s128-acc-paths s128-drop-offsets \
+        s128-views-commit s128-image s128-mutant-proofs
+s128-checks: s128
+	python3 scripts/check_floorplan.py --chains $(S128_FLOORPLAN_SETTINGS) --utilization-tolerance 0.01 \
+	  --def $(S128_BUILD)/6_final.def $(S128_BUILD)
+	python3 scripts/check_spares.py $(S128_FLOORPLAN_SETTINGS) --def $(S128_BUILD)/6_final.def $(S128_BUILD)
+	$(MAKE) s128-rails
+	$(S128_MAKE) view-checks
+	python3 scripts/scan_shift_sim.py --def $(S128_BUILD)/6_final.def $(S128_BUILD)
+	$(S128_MAKE) xsim-rtl xsim-netlist shares SHARES_NETLIST=$(S128_BUILD)/6_final.def
+	$(MAKE) s128-gate-idle
+	env BUILD=$(S128_BUILD) SDC=$(SDC) THREADS=$(THREADS) python3 scripts/power_ratios.py \
+	  --def $(S128_BUILD)/6_final.def --spef $(S128_BUILD)/6_final.spef --bench $(S128_SRC)/tb/ppe_tb.sv \
+	  --idle-from-figures --limits signoff/ppe_s128.limits.toml
+	$(S128_MAKE) clock-insertion
+	$(MAKE) s128-equiv
+
+# Every rail segment of the floorplan has a via up within two M5 strap pitches, in the floorplan DEF
+# and in the router's log.
+s128-rails: $(S128_BUILD)/2_floorplan.def
+	python3 scripts/rail_vias.py $(S128_BUILD)/2_floorplan.def --lef $(LEF)
+	python3 tools/rail_gaps.py --none $(S128_BUILD)/logs/2_floorplan.log $(S128_BUILD)/reports/rail_gaps.txt
+
+# The idle clock gates at 4 lanes, with a lane-3 gate among the plants.
+s128-gate-idle: s128-src
+	env BUILD=$(S128_BUILD) RTL="$(S128_RTL)" PLANTS=tests/gates/plants_l4.txt bash tests/gates/run.sh
+
+# CI takes the derivative through placement with both equivalence proofs.
+s128-ci-flow: s128-src
+	$(S128_MAKE) ci-flow
+
+s128-equiv: s128-src
+	$(S128_MAKE) equiv
+
+s128-slack: s128
+	$(S128_MAKE) endpoint-slack SLACK_LAYOUT=$(S128_BUILD)/4_place SLACK_SPEF= SLACK_DIR=$(S128_BUILD)/slack_placed
+	$(S128_MAKE) endpoint-slack
+
+# The worst paths through the ACC macro's pins and the registers that grew by a bit, on the placed
+# design and on the routed one, one corner a session.
+s128-acc-paths: s128
+	for stage in placed routed; do \
+	  for corner in SS FF; do \
+	    env LAYOUT_DB=$(S128_BUILD)/$$(test $$stage = placed && echo 4_place || echo 6_final).odb \
+	      LAYOUT_SPEF=$$(test $$stage = placed || echo $(S128_BUILD)/6_final.spef) CLOCK_CORNER=$$corner \
+	      PATHS_DIR=$(S128_BUILD)/reports/acc_paths_$$stage BUILD=$(S128_BUILD) SDC=$(SDC) \
+	      $(ROUTER) scripts/acc_paths.tcl > $(S128_BUILD)/logs/acc_paths_$${stage}_$$corner.log 2>&1 \
+	      || { tail -n 30 $(S128_BUILD)/logs/acc_paths_$${stage}_$$corner.log; exit 1; }; \
+	    echo "$$stage $$corner"; cat $(S128_BUILD)/reports/acc_paths_$$stage/acc_paths_$$corner.txt; \
+	  done; \
+	done
+
+# The chip's rows of each net at four offsets across their pitch, VSS 20 um above VDD.
+S128_DROP_OFFSETS = 1.4 12.5 22.5 32.5
+
+s128-drop-offsets: s128
+	$(S128_MAKE) drop-offsets DROP_CONFIG=signoff/ppe_s128.toml DROP_OFFSETS="$(S128_DROP_OFFSETS)"
+
+# The routed derivative for the run record, 520 pixels wide in 256 colors.
+s128-image: s128
+	env QT_QPA_PLATFORM=offscreen BUILD=$(S128_BUILD) LAYOUT_DEF=$(S128_BUILD)/6_final.def LAYOUT_WIDTH=$(RECORD_WIDTH) \
+	  LAYOUT_IMAGE=$(S128_BUILD)/reports/6_final_record.png openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(S128_BUILD)/logs/6_final_record_image.log 2>&1 || { tail -n 30 $(S128_BUILD)/logs/6_final_record_image.log; exit 1; }
+	convert $(S128_BUILD)/reports/6_final_record.png -colors 256 PNG8:$(S128_BUILD)/reports/6_final_record.png
+
+s128-views-commit: s128
+	mkdir -p views/s128
+	cp $(addprefix $(S128_BUILD)/views/,$(VIEW_FILES) $(foreach corner,SS TT FF,ppe_shift_$(corner).lib)) views/s128/
+	cp $(S128_BUILD)/reports/scan_order.txt views/s128/ppe_scan_order.txt
+	cp $(S128_BUILD)/reports/spare_list.txt views/s128/ppe_spares.txt
+	@echo "netlist $(S128_BUILD)/views/ppe.v: $$(stat -c %s $(S128_BUILD)/views/ppe.v) bytes," \
+	  "sha256 $$(sha256sum $(S128_BUILD)/views/ppe.v | cut -d ' ' -f 1)"
+
+# The four-lane derivative's survivors on the deeper derivative's copy.
+s128-mutant-proofs: FORMAL_BUILD = build/formal_s128
+s128-mutant-proofs: s128-src
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(S128_SRC)/design.json LANES=4 bash tests/mutants/prove.sh @l4/mutants.txt
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(S128_SRC)/design.json LANES=4 bash tests/mutants/reset_term.sh
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(S128_SRC)/design.json bash tests/mutants/adder_sum.sh
 
 # RAILS WITHOUT A VIA UP
 # The floorplan leaves a few M2 rail segments beside the WORK macros without a via up. The drop of the

@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -220,10 +221,13 @@ def east_layout(macros, core, layout):
     return misses
 
 
-def check_macros(design, classes, layout="pairs"):
+def check_macros(design, classes, layout="pairs", grid=0.0):
     macros = macros_of(design, classes)
     x1, y1, x2, y2 = design["core"]
     site = 0.054
+    # An east column held on a track grid as well stands up to one common step of both grids short of
+    # the edge.
+    east_reach = math.lcm(round(site * 1000), round(grid * 1000)) / 1000 if grid > 0 else site
     misses = [f"{role} missing" for role in WEST_COLUMN + EAST_COLUMN if not macros.get(role)]
     if misses:
         return False, ", ".join(misses)
@@ -232,7 +236,7 @@ def check_macros(design, classes, layout="pairs"):
             box = macros[role]
             if box[4] != ORIENTATION[column]:
                 misses.append(f"{role} is {box[4]}")
-            flush = box[0] - x1 < site if column == "west" else x2 - box[2] < site
+            flush = box[0] - x1 < site if column == "west" else x2 - box[2] < east_reach
             beside_ring = role == "acc" and y2 - box[3] < site
             if not flush and not beside_ring:
                 misses.append(f"{role} off the {column} edge")
@@ -360,7 +364,8 @@ def main():
         ("utilization", *check_utilization(floorplan, settings, sizes, args.utilization_max, args.utilization_tolerance)),
         ("keep-outs", *check_keepouts(placed, settings, classes)),
         ("pins", *check_pins(placed)),
-        ("macros", *check_macros(placed, classes, settings.get("work_layout", "pairs"))),
+        ("macros", *check_macros(placed, classes, settings.get("work_layout", "pairs"),
+                                 float(settings.get("macro_x_grid", 0)))),
         ("layers", *check_layers(placed)),
     ]
     if args.chains:

@@ -60,3 +60,20 @@ def test_east_column_layout(tmp_path, spread_layout, layout_setting, verdict):
     result = check(layout, "--settings", str(HERE / "settings.tcl"), "--settings", choice)
     assert f"{verdict} macros:" in result.stdout
     assert result.returncode == (verdict == "FAIL"), result.stdout
+
+
+# The WORK macros of good.def stand flush with the east edge. Moved west by 0.324 um, six sites, they
+# are flush only for a column held on the 0.048 um track grid, whose reach is 0.432 um; moved by
+# 0.486 um they are not.
+@pytest.mark.parametrize("shift, grid, verdict", [(324, None, "FAIL"), (324, "0.048", "PASS"), (486, "0.048", "FAIL")])
+def test_east_column_on_track_grid(tmp_path, shift, grid, verdict):
+    layout = tmp_path / "layout.def"
+    text = (HERE / "good.def").read_text()
+    for y in (2160, 35760, 105060, 138660):
+        text = text.replace(f"fakeregfile_128x64 + FIXED ( 106434 {y} )", f"fakeregfile_128x64 + FIXED ( {106434 - shift} {y} )")
+    layout.write_text(text)
+    options = ["--settings", str(HERE / "settings.tcl")]
+    if grid:
+        options += ["--settings", settings_file(tmp_path, "grid.tcl", f"set macro_x_grid {grid}\n")]
+    result = check(layout, *options)
+    assert f"{verdict} macros:" in result.stdout, result.stdout
