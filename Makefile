@@ -721,12 +721,15 @@ s128-views-commit: s128
 	@echo "netlist $(S128_BUILD)/views/ppe.v: $$(stat -c %s $(S128_BUILD)/views/ppe.v) bytes," \
 	  "sha256 $$(sha256sum $(S128_BUILD)/views/ppe.v | cut -d ' ' -f 1)"
 
-# The four-lane derivative's survivors on the deeper derivative's copy.
+# The four-lane derivative's survivors on the deeper derivative's copy. Its bench catches the prefix
+# adder mutant in fullscale, which the last step shows on a mutated copy.
 s128-mutant-proofs: FORMAL_BUILD = build/formal_s128
 s128-mutant-proofs: s128-src
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(S128_SRC)/design.json LANES=4 bash tests/mutants/prove.sh @l4/mutants.txt
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(S128_SRC)/design.json LANES=4 bash tests/mutants/reset_term.sh
 	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(S128_SRC)/design.json bash tests/mutants/adder_sum.sh
+	FORMAL_BUILD=$(FORMAL_BUILD) DESIGN=$(S128_SRC)/design.json MUTANT=tests/mutants/l4/corr1_propagate121_stuck1.sed \
+	  TEST=fullscale bash tests/mutants/bench_mutant.sh
 
 # RAILS WITHOUT A VIA UP
 # The floorplan leaves a few M2 rail segments beside the WORK macros without a via up. The drop of the
