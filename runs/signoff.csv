@@ -123,3 +123,30 @@ ppe_l4_eco2,step_cycles_over_bound,197
 ppe_l4_eco2,synth_cells,72736
 ppe_l4_eco2,timed_endpoints,51747
 ppe_l4_eco2,wire_length_um,437706
+ppe_s128,bench_idle_end_ns,22024
+ppe_s128,bench_idle_start_ns,1024
+ppe_s128,bench_lanes,4
+ppe_s128,bench_load_end_ns,42673
+ppe_s128,bench_load_start_ns,3913
+ppe_s128,bench_max_steps,128
+ppe_s128,bench_quarter_end_ns,204133
+ppe_s128,bench_quarter_start_ns,53173
+ppe_s128,bench_readout_cycles_next,12
+ppe_s128,bench_readout_cycles_write,16
+ppe_s128,bench_revision,3
+ppe_s128,bench_step_cycles,1247
+ppe_s128,cell_area_um2,11320
+ppe_s128,core_area_um2,25771.4
+ppe_s128,die_area_um2,26901.8
+ppe_s128,excepted_endpoints,1828
+ppe_s128,exceptions,16
+ppe_s128,hold_slack_ns,0.006372
+ppe_s128,max_delays_ns,6
+ppe_s128,period_ns,1
+ppe_s128,power_mw,85.7252
+ppe_s128,readout_cycles_saved,4
+ppe_s128,setup_slack_ns,0.048251
+ppe_s128,step_cycles_over_bound,197
+ppe_s128,synth_cells,65477
+ppe_s128,timed_endpoints,51819
+ppe_s128,wire_length_um,438659

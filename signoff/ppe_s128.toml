@@ -183,12 +183,12 @@ committed = "views/s128/ppe_spares.txt"
 built = "build/ppe_s128/reports/spare_list.txt"
 
 # OWN GOALS
-# The outline, fixed at the first synthesis: a die of 133.920 x 200.880 um, 1.5 times as tall as wide
-# at 52% starting utilization.
+# The outline, fixed at the first synthesis: a die of 133.920 x 200.880 um (26,901.85 um2), 1.5 times
+# as tall as wide at 52% starting utilization.
 [[goal]]
 figure = "die_area_um2"
-min = 26902
-max = 26904
+min = 26901
+max = 26903
 
 [[goal]]
 figure = "bench_revision"
