@@ -34,12 +34,12 @@ results=$logs/sources.tsv
   step "grade sources" make grade-src
   step "derivative sources" make l4-src
   step "revision sources" make eco2-src
+  step "deeper derivative sources" make s128-src
 } > "$logs/sources.log" 2>&1
 
 # SIGN-OFF CHECKS OF THE SOURCES
-# Lock, design, bench, coverage and mutants of 1.0, the ECO, the grade (its bench at 909 ps), the
-# derivative (at 4 lanes) and release 2.1, in two lanes. The grade's flow through placement runs in
-# make signoff.
+# Lock, design, bench, coverage and mutants of every configuration, in three lanes: 1.0 and 2.1, the
+# ECO, the grade (its bench at 909 ps) and the four-lane derivative, and the deeper derivative alone.
 source_checks() {
   results=$logs/source_checks.tsv
   step "sign-off lock, design, bench, coverage, mutants" signoff_verdict --only lock,design,bench,coverage,mutants
@@ -57,53 +57,69 @@ copy_checks() {
     signoff run signoff/ppe_l4.toml --only lock,design,bench,coverage,mutants
 }
 
+s128_checks() {
+  results=$logs/s128_checks.tsv
+  step "deeper derivative sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/ppe_s128.toml --only lock,design,bench,coverage,mutants
+}
+
 # FLOWS
-# 1.0 and the derivative through placement with both proofs, their floorplan, scan and spare checks
-# and early sign-off; then the derivative routed again and equal to release 2.0, and the plan of 2.1
-# on its spare cells with its proof, which must refuse a planted wrong gate.
+# 1.0 and the deeper derivative through placement with both proofs, their floorplan, scan, spare and
+# rail checks and early sign-off on each placed design; the grade and the four-lane derivative to their
+# synthesized netlists, with early sign-off on each. The four-lane derivative's layout and 2.1's plan
+# run in make signoff.
 flows() {
   results=$logs/flows.tsv
-  local l4_build=build/ppe_l4
-  local l4_settings=(--settings flow/setup.tcl --settings flow_l4/settings.tcl)
+  local s128_build=build/ppe_s128
+  local s128_settings=(--settings flow/setup.tcl --settings flow_s128/settings.tcl)
   step "idle clock gates" make gate-idle BUILD="$build"
   step "flow to placement with equivalence" make ci-flow BUILD="$build"
   step "floorplan and scan targets" python3 scripts/check_floorplan.py --chains "$build"
   step "scan shift through every chain" python3 scripts/scan_shift_sim.py "$build"
   step "early sign-off on the placed design" signoff_verdict --early "$build/4_place.def"
-  step "derivative idle clock gates" make l4-gate-idle
-  step "derivative flow to placement with equivalence" make l4-ci-flow
-  step "derivative floorplan and scan targets" \
-    python3 scripts/check_floorplan.py --chains "${l4_settings[@]}" --utilization-tolerance 0.01 "$l4_build"
-  step "derivative spare islands" \
-    python3 scripts/check_spares.py "${l4_settings[@]}" --def "$l4_build/4_place.def" "$l4_build"
-  step "derivative early sign-off on the placed design" signoff run signoff/ppe_l4.toml --early "$l4_build/4_place.def"
-  step "revision plan on spare cells" make eco2-plan
-  step "derivative layout equal to release 2.0" sha256sum --check eco/eco2/start.sha256
-  step "revision plan refuses a planted gate" make eco2-planted
+  step "deeper derivative idle clock gates" make s128-gate-idle
+  step "deeper derivative flow to placement with equivalence" make s128-ci-flow
+  step "deeper derivative floorplan and scan targets" \
+    python3 scripts/check_floorplan.py --chains "${s128_settings[@]}" --utilization-tolerance 0.01 "$s128_build"
+  step "deeper derivative spare islands" \
+    python3 scripts/check_spares.py "${s128_settings[@]}" --def "$s128_build/4_place.def" "$s128_build"
+  step "deeper derivative rails with a via up" make s128-rails
+  step "deeper derivative shift through every chain" python3 scripts/scan_shift_sim.py "$s128_build"
+  step "deeper derivative early sign-off on the placed design" \
+    signoff run signoff/ppe_s128.toml --early "$s128_build/4_place.def"
+  step "grade synthesis" make grade-synth
+  step "grade early sign-off on the synthesized netlist" \
+    signoff run signoff/ppe_1100.toml --early build/ppe_1100/1_synth.v
+  step "derivative synthesis" make l4-synth
+  step "derivative early sign-off on the synthesized netlist" \
+    signoff run signoff/ppe_l4.toml --early build/ppe_l4/1_synth.v
 }
 
 source_checks > "$logs/source_checks.log" 2>&1 &
 checks=$!
 copy_checks > "$logs/copy_checks.log" 2>&1 &
 copies=$!
+s128_checks > "$logs/s128_checks.log" 2>&1 &
+deeper=$!
 flows > "$logs/flows.log" 2>&1 &
 flow=$!
 wait $checks
 wait $copies
+wait $deeper
 wait $flow
 
 # SUMMARY
-for lane in sources source_checks copy_checks flows; do
+for lane in sources source_checks copy_checks s128_checks flows; do
   cat "$logs/$lane.log"
 done
 cat "$logs"/*.tsv > "$logs/results.tsv"
 passed=$(grep -c '^PASS' "$logs/results.tsv")
 failed=$(grep -c '^FAIL' "$logs/results.tsv")
-echo "=== steps (sources first, then three lanes side by side)"
-for lane in sources source_checks copy_checks flows; do
+echo "=== steps (sources first, then four lanes side by side)"
+for lane in sources source_checks copy_checks s128_checks flows; do
   awk -F '\t' '{ printf "%5d s  %s  %s\n", $2, $1, $3 }' "$logs/$lane.tsv"
 done
 grep '^FAIL' "$logs/results.tsv" | cut -f 3 | sed 's/^/FAILED: /'
 echo "checks: $passed passed, $failed failed in $(( ($(date +%s) - begin + 30) / 60 )) minutes"
 # Every step must have reported, so a lane that stopped early fails too.
-[ "$failed" -eq 0 ] && [ "$passed" -eq 23 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 28 ]
