@@ -434,6 +434,85 @@ requirements, the plan, the derivative's limits and the records of releases
        the start digest (``eco/eco2/start.sha256``, in the patch stage and in
        CI)
 
+Review of the deeper-accumulator derivative
+-------------------------------------------
+
+Release 3.0, level ``ppe_s128``, is release 2.1's function at four lanes with
+up to 128 steps and ACC in a 256x64 macro. It was reviewed once before design
+work, from the requirements, the plan, its locked limits and the released
+design's RTL, bench, model and records. Each finding below is part of 3.0 as
+built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The plan put step s's imaginary sum at 128 + s. The locked bench reads
+       it at 64 + s in its ACC check, which every run calls, and in the
+       abort, core-reset, limits and races runs and the 1.1 readouts; the
+       case files hold 128 ACC words and the loader refuses more than 64
+       steps. Every run would fail at its first imaginary word, and cases
+       generated again for 128 steps would break 1.x and 2.x.
+     - serious
+     - ACC address ``{s[6], imaginary, s[5:0]}``: steps 0 to 63 where 2.x has
+       them, steps 64 to 127 in the upper half. Every locked check and case
+       stays valid. The 3.0 bench patch changes the loader's step limit, reads
+       the ACC length from the case header and checks the 8-bit ACC_ADDR
+       read-back, and one 128-step case is appended after the existing ones.
+     - the 3.0 bench on the RTL and both netlists (sign-off's ``bench`` and
+       ``gatesim``, run r10); the locked benches on 2.0 and 2.1 (CI's source
+       checks), whose cases are unchanged byte for byte
+   * - A2
+     - Sign-off allows twelve bench runs and the bench has twelve, so a new
+       128-step or adder run fails the design check. Inside ``workload``, two
+       blocks of 128 steps (about 322 us) pass its 400 us watchdog, and a
+       ``max_steps`` figure printed there would be 16 and fail the goal.
+     - serious
+     - No run is added. The 128-step case goes into ``limits`` with its
+       watchdog extended by the case's length, and ``limits`` alone prints
+       ``FIGURE max_steps``. The adder case goes into ``fullscale``.
+     - sign-off's ``design`` and ``bench`` checks and the ``bench_max_steps``
+       goal (run r10: 128)
+   * - A3
+     - The plan widened the step index, the sequencer's count and the snapshot
+       but not the crossing's 7-bit copy of NUM_STEPS (reset 1), so 128
+       arrives as 0, the last-step compare never holds and a 128-step run
+       never ends. Width warnings stop nothing in the bench build.
+     - lesser
+     - NUM_STEPS is 8 bits in the ring node, the crossing and the sequencer,
+       with an 8-bit last-step compare (``flow_s128/steps.patch``).
+     - ``limits``: 128 steps over two blocks, STATUS polled through every step,
+       step 127 of block 1 at the end and every ACC word against the model
+   * - A4
+     - A test of running sums whose carries cross every group cannot catch
+       mutant 32: a propagate term stuck at 1 changes the sum only where a
+       carry generated in bits 18 to 21 must stop inside bits 22 to 25, and a
+       carry that crosses the group already has propagate 1.
+     - lesser
+     - Case ``quadrature``, chosen with the model so that ``u_corr1``'s
+       imaginary sum of every step holds such a stopped carry above 2^22, is
+       checked word by word in ``fullscale``.
+     - ``fullscale`` on the mutant's copy fails at ACC[64] to ACC[67] and
+       passes on the clean copy (run r10); sign-off's ``mutants`` on 3.0
+   * - A5
+     - The plan moved the released derivative's flow out of CI, and the grade's
+       early sign-off had already left it at 2.1, so CI would judge the
+       constraints of only 1.0 and the new level, while the early sign-off
+       runs on every level. The new level's bench, coverage and mutants would
+       also join a source-check lane that takes 25 minutes.
+     - lesser
+     - CI runs ``--early`` on every configuration with its own implementation
+       (placed for 1.0 and the new level, synthesized netlists for the grade
+       and the four-lane derivative) and gives the new level's source checks
+       a lane of their own, within 30 minutes on an idle machine.
+     - CI's step list and times in the README
+
 Mutants that the bench does not catch
 -------------------------------------
 
@@ -628,3 +707,25 @@ difference. Our answer is ``tests/mutants/adder_sum.sh``. It proves the
 prefix adder equal to a + b modulo 2^WIDTH for all inputs at every width in
 use (32 and 33 in the accumulator, 48 in the correlators), and it is seen to
 fail on a copy of the adder with the mutant's propagate term stuck at 1.
+
+Mutants of the deeper derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws the deeper derivative's mutants from its own sources, the 2.1
+copy with the step patch. The bench catches 27 of the 30 of the whole RTL and
+16 of the 20 of the control logic (run r10). The survivors are 2, 13 and 16 of
+the whole RTL and 90, 97, 102 and 105 of the control logic. They are the
+four-lane derivative's survivors 2, 13, 16, 90, 96, 101 and 104 under the same
+or a new number, with the same changes, so the answers above hold for them and
+``make s128-mutant-proofs`` repeats the proofs on the deeper derivative's
+copy.
+
+Mutant 32, the propagate term of ``u_corr1``'s imaginary adder stuck at 1,
+is drawn again and is now caught by ``fullscale``, whose case ``quadrature``
+holds a carry generated in bits 18 to 21 that must stop inside bits 22 to 25
+(review case A4). ``tests/mutants/bench_mutant.sh``, the last step of ``make
+s128-mutant-proofs``, builds the bench on the copy with that mutant and shows
+``fullscale`` failing there at ACC[64] and passing on the clean copy. The
+locked benches of 2.0 and 2.1 have no such case, so the mutant stays a listed
+miss for them.
+

@@ -530,6 +530,89 @@ run r09), and the port budgets and the drop are 2.0's.
 both BUF, the XOR2, its clock gate and both flops left; its other logic cells
 are in use.
 
+Deeper-accumulator derivative (3.0)
+-----------------------------------
+
+``ppe_s128`` is release 2.1's function at ``LANES`` = 4 with up to 128 steps a
+block and ACC in a 256x64 macro, at the same clocks, in an outline of its own
+with spare cells. It is a new part with its own LEF, not a drop-in for 2.x.
+The views stand in ``views/s128/``, written by ``make s128-views-commit``, in
+the same set as those of 2.0: the LEF, Liberty of both modes at SS, TT and FF,
+both SDC files, the scan order and the spare list. The resets, the port
+budgets, the pass-through's latency and the register ring are those of 2.x.
+
+Software sees these changes (Conesus-PPE interface, section Release 3.0):
+
+- NUM_STEPS takes 1 to 128 in [7:0]. A write of 0 or of 129 and above is
+  refused with REFUSED set, as before.
+- ACC holds 256 words. Step ``s`` has its real sum at ``{s[6], 0, s[5:0]}``
+  and its imaginary sum at ``{s[6], 1, s[5:0]}``, so steps 0 to 63 sit at 2.x's
+  addresses and steps 64 to 127 at ``128 + s - 64`` and ``192 + s - 64``.
+  ACC_ADDR takes 8 bits, and ACC_NEXT steps modulo 256.
+- The STATUS step field is [14:8].
+- REVISION reads 3, and ID reads 0x50504504 as in 2.x.
+
+A block of 128 steps takes about twice the time of one of 64, since a step
+still takes 1,247 cycles at 4 lanes.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 133.920 x 200.880 um with a core of 131.112 x 196.560 um. The LEF
+has the same 1,237 pins as 2.0, with the same names, directions, layers and
+edges. M1 to M7 are blocked over the whole die. The pins were placed again for
+the new outline:
+
+=======================================  ======================  ======================
+item                                     2.x                     3.0
+=======================================  ======================  ======================
+die                                      132.462 x 198.720 um    133.920 x 200.880 um
+``pt_in_data``, ``pt_out_data``          y 2.240 to 195.104 um   y 2.240 to 197.216 um
+``pt_in_valid``, ``pt_out_valid``        y 99.712 um             y 101.120 um
+north pins (ring and ``done``)           x 35.6 to 60.9 um       x 30.8 to 48.1 um
+south pins                               x 9.5 to 125.5 um       x 10.4 to 126.6 um
+=======================================  ======================  ======================
+
+Supplies and drop
+~~~~~~~~~~~~~~~~~
+
+The M7 supply pins are straps of 0.544 um at the same x positions as in 2.x,
+over the taller core. The chip must provide the same M8 grid as for 2.x. The
+block keeps 2.2% per rail. Its drop at the worst offsets of the chip's rows is
+1.974% on VDD and 1.905% on VSS, with the VDD rows 1.4 um and the VSS rows
+12.5 um above the south edge (run r10). Every standard-cell rail has a via up
+to the M5 straps within two strap pitches.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The mean insertion at the registers of each clock, on the final layout with
+extracted wires (``scripts/clock_insertion.tcl``, run r10):
+
+============  ========  ========  ========
+clock         SS (ps)   TT (ps)   FF (ps)
+============  ========  ========  ========
+``core_clk``  267.9     196.5     155.4
+``ring_clk``  134.8     99.3      78.9
+============  ========  ========  ========
+
+At TT, with the final layout's parasitics and the macros at 31 mW, the three
+activity runs give 18.88 mW of standard cells at full load, 1.95 mW idle
+(10.3%) and 6.58 mW at quarter duty (34.9%). With the pass-through and the
+macros the block takes 55.3, 37.3 and 43.0 mW (run r10).
+
+Scan has 16 chains as in 2.x. Chains 0 to 13 on ``core_clk`` hold 862 or 863
+flip-flops, the spare flops among them, and chains 14 and 15 on ``ring_clk``
+hold 186 and 187, three more in all than in 2.x for the wider NUM_STEPS,
+readout address and step snapshot of the ring node.
+
+Spare cells
+~~~~~~~~~~~
+
+The deeper derivative has 85 islands of the same 15 cells as 2.0, 1,275 cells
+and 1.59% of the final standard cells, named and connected as in 2.0 (see
+Four-lane derivative). ``views/s128/ppe_spares.txt`` lists them.
+
 Assumptions
 -----------
 

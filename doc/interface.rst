@@ -112,8 +112,10 @@ configuration lock, held from an accepted START until the ring has seen the end
 of the run. The map is that of releases 1.1, 1.2, 2.0 and 2.1; REVISION and
 ACC_NEXT are new in 1.1, and every other register behaves as in 1.0. Release
 2.1 changes two things, both in the ring node: REVISION reads 2, and a read of
-ACC_NEXT while READY is 0 sets REFUSED. Only a read of ACC_NEXT has a side
-effect, so any other register may be read again or dumped safely.
+ACC_NEXT while READY is 0 sets REFUSED. Release 3.0 takes up to 128 steps, so
+NUM_STEPS, ACC_ADDR and the STATUS step field grow by one bit and REVISION
+reads 3 (see the 3.0 rows below). Only a read of ACC_NEXT has a side effect, so
+any other register may be read again or dumped safely.
 
 =======  ============  ======  ==========  =========================================================
 addr     name          access  reset       fields
@@ -121,13 +123,13 @@ addr     name          access  reset       fields
 0x00     ID            R       see below   [7:0] LANES, [31:8] 0x505045
 0x01     CONTROL       W                   [0] START, [1] ABORT; reads as 0
 0x02     STATUS        R/W1C   0           see below
-0x03     NUM_STEPS     RW      1           [6:0] steps per block, 1 to 64
+0x03     NUM_STEPS     RW      1           [6:0] steps per block, 1 to 64; in 3.0 [7:0], 1 to 128
 0x04     NUM_BLOCKS    RW      1           [15:0] blocks per run, 1 to 32,768
 0x05     GUARD         RW      0           [6:0] samples excluded at each end of a block
 0x06     PHASE_START   RW      0           [23:0] phase coefficient of step 0
 0x07     PHASE_STEP    RW      0           [23:0] coefficient increment per step
 0x08     STEP_GAP      RW      0           [15:0] idle core cycles after each step
-0x09     ACC_ADDR      RW      0           [6:0] ACC address, [31] READY (read only)
+0x09     ACC_ADDR      RW      0           [6:0] ACC address, in 3.0 [7:0]; [31] READY (read only)
 0x0A     ACC_LO        R       0           [31:0] low half of the last ACC word read out
 0x0B     ACC_HI        R       0           [31:0] high half of the last ACC word read out
 0x0C     REVISION      R       see below   [7:0] design revision (new in 1.1)
@@ -135,9 +137,9 @@ addr     name          access  reset       fields
                                            readout of the next word (new in 1.1)
 =======  ============  ======  ==========  =========================================================
 
-REVISION reads 0 in 1.0 (an unmapped address), 1 in 1.1, 1.2 and 2.0, and 2 in
-2.1. ID tells the two-lane parts (1.x) from the four-lane ones (2.x), and
-REVISION then tells 2.0 from 2.1.
+REVISION reads 0 in 1.0 (an unmapped address), 1 in 1.1, 1.2 and 2.0, 2 in
+2.1 and 3 in 3.0. ID tells the two-lane parts (1.x) from the four-lane ones
+(2.x and 3.0), and REVISION then tells 2.0, 2.1 and 3.0 apart.
 
 STATUS fields:
 
@@ -150,7 +152,7 @@ bits     name          meaning
 [3]      REFUSED       sticky; a write, START or (2.1) early ACC_NEXT read was refused; cleared by
                        writing 1 to it
 [4]      CORE_READY    the ring sees the core out of reset and idle
-[13:8]   STEP          step index of the run in progress, or of the last one
+[13:8]   STEP          step index of the run in progress, or of the last one; in 3.0 [14:8]
 [30:16]  BLOCK         block index of the run in progress, or of the last one
 =======  ============  =========================================================================
 
@@ -159,8 +161,9 @@ They are 0 after a ring reset until the first refresh.
 
 Configuration writes (addresses 0x03 to 0x08) are refused while the lock is
 held. A refused write leaves the register unchanged and sets REFUSED. A write
-of NUM_STEPS outside 1 to 64 or of NUM_BLOCKS outside 1 to 32,768 is refused in
-the same way.
+of NUM_STEPS outside 1 to 64 (1 to 128 in 3.0) or of NUM_BLOCKS outside 1 to
+32,768 is refused in the same way. The range compare reads all 32 bits of the
+written value.
 
 START is accepted when the lock is free and CORE_READY is 1. The node then sets
 the lock and BUSY, clears DONE and ABORTED, and sends the start request with the
@@ -175,7 +178,8 @@ dropped, with READY left at 0, and a new readout may then be started. After a
 ring reset no readout is pending.
 
 A read of ACC_NEXT returns the value of ACC_HI. When READY is 1, the same read
-starts the readout of the next word, at ACC_ADDR[6:0] + 1 modulo 128, exactly
+starts the readout of the next word, at ACC_ADDR[6:0] + 1 modulo 128 (in 3.0
+ACC_ADDR[7:0] + 1 modulo 256), exactly
 as a write of that address to ACC_ADDR would: READY clears, ACC_ADDR[6:0] shows
 the new address, and ACC_LO and ACC_HI take the new word when it arrives. When
 READY is 0 the read returns ACC_HI and starts nothing. In 2.1 it also sets
@@ -189,6 +193,27 @@ then for each word poll READY, read ACC_LO and read ACC_NEXT, or ACC_HI for the
 last word of a group so that nothing is left pending. If the response to an
 ACC_NEXT read is lost, the host reads ACC_ADDR[6:0] and writes it to ACC_ADDR
 again.
+
+Release 3.0
+-----------
+
+Release 3.0 (``ppe_s128``) runs up to 128 steps a block and keeps its sums in
+256 ACC words. Step ``s`` has its real sum at ACC address ``{s[6], 0, s[5:0]}``
+and its imaginary sum at ``{s[6], 1, s[5:0]}``, so steps 0 to 63 sit where 2.x
+has them (``s`` and ``64 + s``), and steps 64 to 127 at ``128 + s - 64`` and
+``192 + s - 64``. A host of 2.x that runs 64 steps or fewer reads the same
+addresses. Every rule above stands, the REFUSED rules of 2.1 included.
+
+==========================  ==========================  ==========================
+item                        2.x                         3.0
+==========================  ==========================  ==========================
+NUM_STEPS                   [6:0], 1 to 64              [7:0], 1 to 128
+ACC_ADDR                    [6:0], [31] READY           [7:0], [31] READY
+ACC_NEXT steps              modulo 128                  modulo 256
+STATUS STEP                 [13:8]                      [14:8]
+REVISION                    1 (2.0), 2 (2.1)            3
+ID                          0x50504504                  0x50504504
+==========================  ==========================  ==========================
 
 Requests that meet
 ------------------
@@ -219,7 +244,7 @@ ring reset during a run                             run continues; ``done`` rise
 write of ACC_ADDR while a readout started by        refused, REFUSED set; the stepped word loads
 ACC_NEXT is pending
 read of ACC_NEXT while READY is 0 (1.1 to 2.0)     returns ACC_HI; no readout starts, REFUSED unchanged
-read of ACC_NEXT while READY is 0 (2.1)             returns ACC_HI; no readout starts, REFUSED set
+read of ACC_NEXT while READY is 0 (2.1, 3.0)        returns ACC_HI; no readout starts, REFUSED set
 STATUS write of 1 to REFUSED in the flit right      REFUSED set by the read, then cleared by the write, in ring
 after a refused ACC_NEXT read (2.1)                 order; the node takes one flit a cycle, so a set and a clear
                                                     never meet in one cycle
@@ -238,4 +263,6 @@ the ``workload`` run also prints ``FIGURE revision N``, read from REVISION.
 From 1.1 the ``workload`` run also sweeps all 128 ACC words once with each
 readout method and prints ``FIGURE readout_cycles_write N`` (write of ACC_ADDR,
 poll of READY, ACC_LO and ACC_HI) and ``FIGURE readout_cycles_next N`` (poll of
-READY, ACC_LO and ACC_NEXT), each in ring cycles per word.
+READY, ACC_LO and ACC_NEXT), each in ring cycles per word. In 3.0 the sweeps cover
+all 256 words. The 3.0 bench's ``limits`` run alone prints ``FIGURE max_steps
+N``, the largest NUM_STEPS of its runs whose every ACC word matched the model.

@@ -625,3 +625,67 @@ within 14 um of the ring node, and 23 nets whose pins change. Those nets alone
 are routed again on M2 to M4 while every other net is held, so the base layers,
 M5 to M7, the clock tree and the insertion stay 2.0's. A chip remakes the M1 to
 M4 and V1 to V3 masks. The layout and its proofs are described in run r09.
+
+Deeper-accumulator derivative (release 3.0)
+-------------------------------------------
+
+The derivative ``ppe_s128`` is release 2.1's function at ``LANES`` = 4 with up
+to 128 distance steps a block instead of 64, so that an 80 km link is profiled
+at about 625 m a step. ACC becomes a fakeram_256x64, the kit cell of CAP
+(16.72 x 42.0 um), and the other six macros stay. It is a new part with its
+own outline and LEF. Its sources are the 2.1 copy with ``flow_s128/steps.patch``
+on top, and its flow settings are ``flow_s128/settings.tcl``.
+
+Step ``s`` keeps its real sum at ACC address ``{s[6], 0, s[5:0]}`` and its
+imaginary sum at ``{s[6], 1, s[5:0]}``::
+
+    ACC[{s[6], 0, s[5:0]}] = (n == 0 ? 0 : ACC[...]) + sum_re
+    ACC[{s[6], 1, s[5:0]}] = (n == 0 ? 0 : ACC[...]) + sum_im
+
+Steps 0 to 63 therefore sit where 2.x has them (``s`` and ``64 + s``), and
+steps 64 to 127 take the upper half (``128 + s - 64`` and ``192 + s - 64``).
+A host of 2.x that runs 64 steps or fewer reads the same addresses. The
+64-bit word keeps its bound, since the number of blocks does not change.
+
+NUM_STEPS is 8 bits wide in the ring node, in the crossing's configuration
+copy and in the sequencer, whose last-step compare is 8 bits, because a 7-bit
+copy would hold 128 as 0 and the run would never end. The step index, the
+accumulator's step and address, the readout address and the status snapshot
+grow by one bit. The register changes are in the interface note (Conesus-PPE
+interface, section Registers). A step still takes at most 1,400 cycles at 4
+lanes, so a block of 128 steps takes about twice the time of one of 64.
+
+The outline was computed by the floorplan from the first synthesis and frozen
+then, by the rule of 1.0.
+
+=========================  =================================
+item                       deeper derivative
+=========================  =================================
+first synthesis            62,157 cells, 12,277 registers
+cell area                  9,372.8 um2
+macro area                 3,932.5 um2 (the seven macros)
+taps and end caps          2,947 cells, about 86 um2
+core                       131.112 x 196.560 um
+die                        133.920 x 200.880 um (26,903 um2)
+utilization at floorplan   52.0%
+=========================  =================================
+
+The floorplan keeps 2.0's topology. The west column holds CAP at the south
+corner, SPEC two M4 pitches above it and ACC at the north corner beside the
+ring node, 168.1 um of macros in a core of 196.6 um, which leaves a gap of
+28.5 um between SPEC and ACC, wider than the 14 um under which rows lose their
+taps. The four WORK macros stand in the east column with equal gaps of 20.7 um,
+as in 2.0.
+
+Two changes keep every rail fed from a via up. In 2.0 the core's M5 straps end
+at each macro's halo, and the first rail outside the halo lay 40 nm beyond
+the straps' end, so three M2 rail segments beside the WORK macros had no via
+up and were fed from one end. In 3.0 one more row is cut above and below each
+macro (``row_halo_y`` of 2.27 um against the halo of 2.0 um), so the first
+rail lies at least 0.27 um inside the straps. The east column also stands on the
+0.048 um track grid, up to seven sites short of the east edge, because the
+macro grid's M5 straps are snapped to that grid, and off it 44 VSS via arrays
+from each WORK macro's M4 rails to its straps were dropped. The rail check
+(``scripts/rail_vias.py``) finds no rail stretch of more than two strap
+pitches without a via up in the floorplan.
+

@@ -155,3 +155,21 @@ macros, in um2.
      - 0
      - 14,837 (cells 11,246, 2.1)
      - ``release_2.1.rst``
+   * - r10, the deeper derivative, first layout
+     - routed; sign-off's timing and electrical checks only
+     - +50.1 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0
+     - not recorded; ``electrical`` failed on ``cap_valid``
+     - ``r10_s128.rst``
+   * - r10, the deeper derivative, working tree
+     - routed, full sign-off of the deeper derivative
+     - +48.3 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0
+     - 15,252 (cells 11,320)
+     - ``r10_s128.rst``

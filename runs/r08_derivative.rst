@@ -115,7 +115,7 @@ Not run or open
   repeats it from a clean clone.
 - 85 islands stand where the asked share of about 1.5% needed 75, because
   every free grid point takes one (1.60% of the final cells).
-- The floorplan stage warns (PDN-0257) that three M2 rail segments beside WORK0, WORK1
+- The floorplan stage warns that three M2 rail segments beside WORK0, WORK1
   and WORK3 have no via up over two strap pitches.
 - Mutants 16 and 104 rest on an argument, and mutant 32 is a miss of the
   bench, answered by the adder check (design review, Mutants of the

@@ -159,7 +159,7 @@ Not run or not checked
   adder check answers (``doc/design_review.rst``).
 - 85 spare islands stand where the asked share of about 1.5% needed 75,
   because every free grid point takes one.
-- The floorplan stage warns (PDN-0257) that three M2 rail segments beside
+- The floorplan stage warns that three M2 rail segments beside
   WORK0, WORK1 and WORK3 have no via up over two strap pitches. Sign-off's
   grid and drop checks pass.
 - The comparison with the RTL rests on random cycles for the multipliers'
