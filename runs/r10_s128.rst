@@ -272,9 +272,15 @@ Not run or open
 
 - The run was made in the working tree, not in a clean clone. Release 3.0's
   run from a clean clone with all six configurations has not been made.
-- The layout was built once from the floorplan after the port-buffer setting;
-  placement came out as in the first build, but a rebuild from an empty build
-  folder was not compared with it here.
+- A clean clone of ``4857cb3`` with an empty build folder, after its CI dry
+  run, rebuilt all six layouts with ``make layout eco1 grade l4 eco2 s128``
+  (no sign-off run). The deeper derivative's final DEF and netlist equal this
+  run's (``be983283...``, ``714f5e15...``) and its views equal those
+  committed. The netlists of 1.0 (``9985beab...``), 1.1 (``457bcb46...``)
+  and the grade (``b1dd697f...``) and the final DEFs of 2.0 (``26c4ee9a...``)
+  and 2.1 (``dd9e1891...``) kept the digests of their releases, so the
+  floorplan script's two new settings, whose defaults are the old values,
+  changed none of them.
 - The eastern half of each WORK macro has no M7 strap above it, as in 2.0, and
   the worst cells of both nets sit there (1.974% and 1.905%, under 2.2%).
 - 85 islands stand where about 75 would give 1.5% (1.59% of the final cells).
