@@ -270,8 +270,7 @@ below is part of the grade as built.
      - The grade's utilization at the floorplan is budgeted at most 55%,
        checked at its first synthesis, and its floorplan check holds it to
        that bound.
-     - the floorplan check of the grade in CI and in ``make grade-checks``
-       (52.5%)
+     - the floorplan check of the grade in ``make grade-checks`` (52.5%)
    * - G5
      - A new clock tree can move the mean insertion, and the chip's hold at
        the ports rests on it (``ring_in_valid`` 9.6 ps and ``pt_in_data``
@@ -431,8 +430,8 @@ requirements, the plan, the derivative's limits and the records of releases
        no 2.0 cell, so none is left disconnected. The rebuilt 2.0 DEF is
        checked against release 2.0's digest before the plan is applied.
      - the spare-island check with the used list (``make eco2-checks``),
-       the start digest (``eco/eco2/start.sha256``, in the patch stage and in
-       CI)
+       the start digest (``eco/eco2/start.sha256``, in the patch stage of
+       ``make eco2`` and ``make signoff``)
 
 Review of the deeper-accumulator derivative
 -------------------------------------------
