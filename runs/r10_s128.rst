@@ -9,6 +9,11 @@ ended in ``SIGNOFF PASS ppe_s128: 29 passed`` in 31 minutes, and its 27
 figures became the deeper derivative's rows of ``runs/signoff.csv``. The rows of the other five
 configurations were not touched.
 
+A second run under the release bars on the same layout (``signoff run
+signoff/ppe_s128.toml --release``, its own output folder) ended in ``SIGNOFF
+PASS ppe_s128: 30 passed`` in 27 minutes, with ``record`` at 29 of 29 items
+within 2% of the recorded rows and nothing pending.
+
 First synthesis and outline
 ---------------------------
 
