@@ -6,8 +6,8 @@ design) in the working tree with ``make s128`` and ran ``signoff run
 signoff/ppe_s128.toml --record``. The final layout has DEF sha256
 ``be983283716a48e3...`` and netlist sha256 ``714f5e15cf1bae38...``. The run
 ended in ``SIGNOFF PASS ppe_s128: 29 passed`` in 31 minutes, and its 27
-figures became the deeper derivative's rows of ``runs/signoff.csv``. The rows of the other five
-configurations were not touched.
+figures became the deeper derivative's rows of ``runs/signoff.csv``. The rows
+of the other five configurations were not touched.
 
 A second run under the release bars on the same layout (``signoff run
 signoff/ppe_s128.toml --release``, its own output folder) ended in ``SIGNOFF
