@@ -173,3 +173,13 @@ macros, in um2.
      - 0
      - 15,252 (cells 11,320)
      - ``r10_s128.rst``
+   * - release 3.0, clean checkout
+     - routed, full sign-off of 1.0, 1.1, the grade, the derivative, 2.1 and
+       3.0 with the release bars
+     - +48.3 (sign-off, 3.0)
+     - 0
+     - +6.4 at FF (sign-off, 3.0)
+     - 0
+     - 0
+     - 15,252 (cells 11,320, 3.0)
+     - ``release_3.0.rst``

@@ -276,7 +276,8 @@ Not run or open
 ---------------
 
 - The run was made in the working tree, not in a clean clone. Release 3.0's
-  run from a clean clone with all six configurations has not been made.
+  run from a clean clone with all six configurations was made afterwards at
+  ``3682079`` and passed; ``release_3.0.rst`` holds it.
 - A clean clone of ``4857cb3`` with an empty build folder, after its CI dry
   run, rebuilt all six layouts with ``make layout eco1 grade l4 eco2 s128``
   (no sign-off run). The deeper derivative's final DEF and netlist equal this
