@@ -183,13 +183,7 @@ committed = "views/s128/ppe_spares.txt"
 built = "build/ppe_s128/reports/spare_list.txt"
 
 # OWN GOALS
-# The outline, fixed at the first synthesis: a die of 133.920 x 200.880 um (26,901.85 um2), 1.5 times
-# as tall as wide at 52% starting utilization.
-[[goal]]
-figure = "die_area_um2"
-min = 26901
-max = 26903
-
+# The outline's goal stands in the locked limits.
 [[goal]]
 figure = "bench_revision"
 min = 3
