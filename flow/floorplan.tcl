@@ -209,8 +209,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 
 # PINS
 # The bus runs straight across on M6: bit i enters and leaves at the same height, in bit order
-# from the south, with the valid flags and the bus reset at mid-height. Tracks under supply
-# straps are skipped.
+# from the south, with the valid flags at mid-height. Tracks under supply straps are skipped.
 set side_layer [[ord::get_db_tech] findLayer $pin_layer_sides]
 set track_grid [$block findTrackGrid $side_layer]
 set straps {}

@@ -46,6 +46,7 @@ module ppe #(
   logic [23:0]               phase_step;
   logic [15:0]               step_gap;
   logic                      core_ready;
+  logic                      core_busy;
   logic                      core_reset_seen;
   logic                      run_end_seen;
   logic                      run_end_aborted;
@@ -225,6 +226,7 @@ module ppe #(
     .phase_step       (phase_step),
     .step_gap         (step_gap),
     .core_ready       (core_ready),
+    .core_busy        (core_busy),
     .core_reset_seen  (core_reset_seen),
     .run_end_seen     (run_end_seen),
     .run_end_aborted  (run_end_aborted),
@@ -250,6 +252,7 @@ module ppe #(
     .phase_step       (phase_step),
     .step_gap         (step_gap),
     .core_ready       (core_ready),
+    .core_busy        (core_busy),
     .core_reset_seen  (core_reset_seen),
     .run_end_seen     (run_end_seen),
     .run_end_aborted  (run_end_aborted),

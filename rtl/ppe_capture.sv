@@ -24,11 +24,15 @@ module ppe_capture (
   logic        more_next;
   logic [8:0]  fill_q;
   logic [15:0] blocks_left_q;
+  logic        ready_q;
   logic        taken_q;
   logic [7:0]  address_q;
   logic [63:0] data_q;
 
-  // cap_valid arrives late in the cycle, so it only meets a few gates before cap_ready.
+  // cap_ready is low in the cycle before an edge at which the reset acts, so no
+  // word is taken there. cap_valid arrives late in the cycle, so it only meets a
+  // few gates before cap_ready.
+  assign cap_ready = ready_q & ~rst;
   assign take = cap_valid & cap_ready;
   assign restart = start | clear | release_block;
   assign block_done = take & (fill_q[7:0] == 8'd255);
@@ -40,7 +44,7 @@ module ppe_capture (
     if (rst) begin
       fill_q <= '0;
       blocks_left_q <= '0;
-      cap_ready <= 1'b0;
+      ready_q <= 1'b0;
       taken_q <= 1'b0;
       block_full <= 1'b0;
     end else begin
@@ -52,7 +56,7 @@ module ppe_capture (
         blocks_left_q <= num_blocks;
       else if (block_done)
         blocks_left_q <= blocks_left_q - 16'd1;
-      cap_ready <= active & ~clear & ~complete_next & more_next;
+      ready_q <= active & ~clear & ~complete_next & more_next;
       taken_q <= take & ~clear;
       if (restart)
         block_full <= 1'b0;

@@ -14,6 +14,7 @@ module ppe_cdc (
   input  logic [23:0] phase_step,
   input  logic [15:0] step_gap,
   output logic        core_ready,
+  output logic        core_busy,
   output logic        core_reset_seen,
   output logic        run_end_seen,
   output logic        run_end_aborted,
@@ -224,6 +225,7 @@ module ppe_cdc (
   end
 
   assign core_reset_seen = reset_request_sync;
+  assign core_busy = busy_sync;
   assign core_ready = !core_reset_active & !busy_sync & !(run_end_request_sync & !run_end_acknowledge);
 
   // RING: START

@@ -24,6 +24,7 @@ module ppe_ring_node #(
 
   // core state from ppe_cdc
   input  logic        core_ready,
+  input  logic        core_busy,
   input  logic        core_reset_seen,
   input  logic        run_end_seen,
   input  logic        run_end_aborted,
@@ -201,12 +202,15 @@ module ppe_ring_node #(
   end
 
   // LOCK AND RUN STATUS
+  // The lock follows the core's synchronized busy flag as well as the accepted
+  // START, so a ring reset during a run leaves it held from the first edge out
+  // of reset. The run end is seen only once that flag has fallen.
   always_ff @(posedge ring_clk) begin
     if (ring_rst)
       lock <= 1'b0;
     else if (core_reset_seen | run_end_seen)
       lock <= 1'b0;
-    else if (start_accepted)
+    else if (start_accepted | core_busy)
       lock <= 1'b1;
   end
 
