@@ -20,7 +20,7 @@ set narrow_gap 14.0              ;# rows in a narrower gap get no taps
 set tap_distance 25.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
-set pin_view ""                  ;# a released LEF whose pins a drop-in replacement keeps
+set pin_view views/ppe.lef      ;# the released LEF whose signal pins a new run keeps
 set pin_layer_sides M6
 set pin_layer_ends M5
 set signal_layers M2-M7

@@ -15,6 +15,10 @@ set work_layout spread
 set m6_edge_width 0.6
 set m6_edge_straps 2
 
+# PINS
+# The derivative keeps the signal pins of its released LEF.
+set pin_view views/l4/ppe.lef
+
 # SPARE CELLS
 # Islands of spare cells for later metal-only fixes, about 1.5% of the cell area.
 set spare_share 0.015

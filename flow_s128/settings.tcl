@@ -21,6 +21,10 @@ set macro_x_grid 0.048
 set m6_edge_width 0.6
 set m6_edge_straps 2
 
+# PINS
+# The deeper derivative keeps the signal pins of its released LEF.
+set pin_view views/s128/ppe.lef
+
 # SPARE CELLS
 # Islands of spare cells for later metal-only fixes, about 1.5% of the cell area.
 set spare_share 0.015
