@@ -12,6 +12,10 @@ LATE_STAGES := $(addprefix $(FLOW)/,cts.tcl route.tcl eco.tcl final.tcl views.tc
 FLOW_SHARED := $(filter-out $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(FLOW)/place.tcl $(FLOW)/setup.tcl \
                 $(LATE_STAGES), $(shell find $(FLOW) -type f 2>/dev/null | sort))
 
+# The released LEF whose signal pins the floorplan keeps, as the settings name it last, is an input of
+# the floorplan.
+PIN_VIEW = $(filter-out "",$(lastword $(shell sed -n 's/^set pin_view \([^ ;]*\).*/\1/p' $(FLOW)/setup.tcl $(FLOW_SETTINGS))))
+
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan scan place cts route eco final views layout equiv ci-flow clean FORCE
 
