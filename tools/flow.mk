@@ -36,7 +36,7 @@ $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc &: $(BUILD)/stamps/synth
 	@grep -h 'FLOW-040' $(BUILD)/logs/1_synth.log
 
 # FLOORPLAN, SCAN AND PLACEMENT
-floorplan_inputs = $(BUILD)/1_synth.v $(SDC) $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW_SHARED) $(FLOW_SETTINGS)
+floorplan_inputs = $(BUILD)/1_synth.v $(SDC) $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW_SHARED) $(FLOW_SETTINGS) $(PIN_VIEW)
 floorplan_words = $(layout_tool)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
