@@ -171,8 +171,9 @@ is fixed in the change as built. The bench runs are those of the patched bench
      - serious
      - ACC_HI keeps no side effect. The step is a read of its own address,
        ACC_NEXT, which returns ACC_HI and starts the next word only when READY
-       is 1. ACC_LO is read before it. After a lost response the host reads
-       ACC_ADDR and writes it again.
+       is 1. ACC_LO is read before it. If the response to an ACC_NEXT read
+       of word ``a`` is lost, the host waits for READY and writes ``a`` to
+       ACC_ADDR again.
      - ``limits`` (ACC_HI read twice and a dump of 0x00 to 0x0C while a word
        is ready step nothing; a repeated ACC_NEXT read, and the recovery)
    * - E2

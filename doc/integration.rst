@@ -129,10 +129,14 @@ reset           clock       recovery
 ``core_rst_n``  core_clk    The core stays in reset until the ring node has acknowledged the
                             reset through a synchronizer, or at once if the ring node is itself
                             in reset. It leaves reset within 4 ``ring_clk`` and 4 ``core_clk``
-                            cycles after the pin rises. A run in progress is aborted.
+                            cycles after the pin rises, and CORE_READY reads 1 within 7
+                            ``ring_clk`` cycles and 4 ``core_clk`` cycles after it rises. A run
+                            in progress is aborted, and ``cap_ready`` is low from the second
+                            ``core_clk`` edge after the pin falls.
 ``ring_rst_n``  ring_clk    The node is out of reset from the third ``ring_clk`` edge after the
                             pin rises. Flits sampled on the first two edges are dropped. A run in
-                            progress continues, and ``done`` still rises at its end.
+                            progress continues, and ``done`` still rises at its end. The
+                            configuration lock stays held while the run goes on.
 ==============  ==========  =====================================================================
 
 ``test_mode`` bypasses both synchronizers and must be low in the functional
@@ -156,8 +160,9 @@ ports                                                   clock       func        
 ``scan_in[15:14]``, ``scan_out[15:14]``                 ring_clk    4.0 ns        4.0 ns
 ======================================================  ==========  ============  ============
 
-``cap_ready``, ``done``, ``pt_out_*`` and ``ring_out_*`` come straight from
-flip-flops, and ``cap_data`` and ``ring_in_*`` are registered at the port.
+``done``, ``pt_out_*`` and ``ring_out_*`` come straight from flip-flops, and
+``cap_ready`` is a flip-flop ANDed with the inverted synchronized core reset.
+``cap_data`` and ``ring_in_*`` are registered at the port.
 ``ring_in_id`` is static. ``scripts/check_view_timing.py`` compares every
 port's timing in the three models with these budgets (``make view-checks``).
 
@@ -166,9 +171,9 @@ Pass-through bus
 
 The two register stages of the neighbor's 512-bit bus are the neighbor's. They
 are in this netlist and share ``core_clk`` and the scan chains with the engine,
-and nothing else. A word presented with ``pt_in_valid`` high on an edge
-appears on ``pt_out_data`` with ``pt_out_valid`` high after the second edge
-after it, so the latency is exactly two ``core_clk`` cycles.
+and nothing else. A word sampled with ``pt_in_valid`` high on edge ``n``
+appears on ``pt_out_data`` with ``pt_out_valid`` high after edge ``n + 1``, two
+cycles after the neighbor launched it.
 
 The stages have no reset. A core reset, a ring reset or ABORT never touches
 the bus, and the neighbor's source may leave its own reset on any edge. After
@@ -262,8 +267,9 @@ ACC_NEXT the host reads ACC as follows:
 #. Read the last word of a group with ACC_HI instead, so that no readout is
    left pending, and write ACC_ADDR only after READY is 1.
 
-If the response to an ACC_NEXT read is lost, the host reads ACC_ADDR[6:0] and
-writes it back to ACC_ADDR. With one request outstanding at a time and no other
+If the response to an ACC_NEXT read of word ``a`` is lost, the host waits for
+READY and writes ``a`` to ACC_ADDR again.
+With one request outstanding at a time and no other
 ring traffic, a word costs three ring transactions and 12 ring cycles with
 ACC_NEXT, against four transactions and 16 cycles with the 1.0 sequence
 (bench figures of the ``workload`` run).

@@ -33,8 +33,10 @@ port                dir    width   clock      side    function
 ``scan_out``        out    16      shift      south   scan chain outputs
 ==================  =====  ======  =========  ======  =================================================
 
-``cap_ready``, ``done``, ``pt_out_*`` and ``ring_out_*`` come straight from
-flip-flops, and ``cap_data`` and ``ring_in_*`` are registered at the port. In
+``done``, ``pt_out_*`` and ``ring_out_*`` come straight from flip-flops.
+``cap_ready`` is a flip-flop ANDed with the inverted synchronized core reset,
+and with ``test_mode`` high ``core_rst_n`` reaches it through that gate.
+``cap_data`` and ``ring_in_*`` are registered at the port. In
 functional mode ``scan_en`` and ``test_mode`` are held low.
 
 With ``test_mode`` high the three reset synchronizers are bypassed, so each
@@ -52,19 +54,23 @@ A word is transferred on a rising ``core_clk`` edge at which ``cap_valid`` and
 while ``cap_valid`` is low, and ``cap_valid`` may rise or fall at any time.
 
 ``cap_ready`` is high only during a run, outside reset, while CAP is free and
-while the run still needs blocks. It falls after the 256th word of a block, so
-at most one block waits in CAP. It stays low while the forward transform reads
-CAP, and rises again once CAP has been read and more blocks are needed. It is
-low in the cycle after a core reset is applied and during ABORT handling, and a
-word presented then is not taken. After a core reset or an ABORT the fill count
+while the run still needs blocks. It first rises at most 2 ``ring_clk`` cycles
+after the ``ring_clk`` edge that samples an accepted START. It falls after the
+256th word of a block, so at most one block waits in CAP. It stays low while
+the forward transform reads CAP, and rises again once CAP has been read and
+more blocks are needed. It is low from the second ``core_clk`` edge after
+``core_rst_n`` falls and during ABORT handling, and a word presented then is
+not taken. A word taken on an earlier edge is discarded with the aborted run.
+After a core reset or an ABORT the fill count
 restarts at 0, so the first word taken after the next START is sample 0 of a
 block.
 
 Pass-through
 ------------
 
-A word presented with ``pt_in_valid`` high on edge ``n`` appears on
-``pt_out_data`` with ``pt_out_valid`` high after edge ``n + 2``. Data with
+A word sampled with ``pt_in_valid`` high on edge ``n`` appears on
+``pt_out_data`` with ``pt_out_valid`` high after edge ``n + 1``, two cycles
+after the neighbor launched it. Data with
 valid low is not passed, and ``pt_out_data`` then holds its last valid word.
 The two stages have no reset, so neither a core reset, a ring reset nor ABORT
 affects the bus, and the neighbor's source can leave its own reset on any
@@ -100,16 +106,20 @@ Every flit sampled with ``ring_in_valid`` high on ``ring_clk`` edge ``n``
 leaves on ``ring_out_data`` with ``ring_out_valid`` high after edge ``n + 2``,
 in order and one per cycle. A read of an unmapped address (0x0E and above
 from 1.1 on, 0x0C and above in 1.0) returns 0, and a write to an unmapped address
-or a read-only field is ignored. During a ring
-reset and until the node is out of reset (the third ``ring_clk`` edge after
-``ring_rst_n`` rises) flits are dropped and ``ring_out_valid`` is low.
+or a read-only field is ignored. No flit sampled from the first ``ring_clk``
+edge after ``ring_rst_n`` falls leaves the node, but those of the first two
+edges can still act. ``ring_out_valid`` is low from the third edge. After
+``ring_rst_n`` rises, the flits of the first two edges are dropped, and the
+node is out of reset from the third.
 
 Registers
 ---------
 
 All registers are 32 bits. Fields not listed read as 0. "lock" is the
 configuration lock, held from an accepted START until the ring has seen the end
-of the run. The map is that of releases 1.1, 1.2, 2.0 and 2.1; REVISION and
+of the run. It also follows the core's synchronized busy flag, so a ring reset
+during a run leaves it held.
+The map is that of releases 1.1, 1.2, 2.0 and 2.1; REVISION and
 ACC_NEXT are new in 1.1, and every other register behaves as in 1.0. Release
 2.1 changes two things, both in the ring node: REVISION reads 2, and a read of
 ACC_NEXT while READY is 0 sets REFUSED. Release 3.0 takes up to 128 steps, so
@@ -122,7 +132,8 @@ addr     name          access  reset       fields
 =======  ============  ======  ==========  =========================================================
 0x00     ID            R       see below   [7:0] LANES, [31:8] 0x505045
 0x01     CONTROL       W                   [0] START, [1] ABORT; reads as 0
-0x02     STATUS        R/W1C   0           see below
+0x02     STATUS        R, [3]  0           see below
+                       W1C
 0x03     NUM_STEPS     RW      1           [6:0] steps per block, 1 to 64; in 3.0 [7:0], 1 to 128
 0x04     NUM_BLOCKS    RW      1           [15:0] blocks per run, 1 to 32,768
 0x05     GUARD         RW      0           [6:0] samples excluded at each end of a block
@@ -147,17 +158,22 @@ STATUS fields:
 bits     name          meaning
 =======  ============  =========================================================================
 [0]      BUSY          the lock is held
-[1]      DONE          the last run has ended; cleared by an accepted START
+[1]      DONE          the last run has ended, normally, by ABORT or by a core reset; cleared by
+                       an accepted START
 [2]      ABORTED       the last run was ended by ABORT or by a core reset; cleared by an accepted START
 [3]      REFUSED       sticky; a write, START or (2.1) early ACC_NEXT read was refused; cleared by
                        writing 1 to it
 [4]      CORE_READY    the ring sees the core out of reset and idle
-[13:8]   STEP          step index of the run in progress, or of the last one; in 3.0 [14:8]
-[30:16]  BLOCK         block index of the run in progress, or of the last one
+[13:8]   STEP          step index (see below); in 3.0 [14:8]
+[30:16]  BLOCK         block index (see below)
 =======  ============  =========================================================================
 
 STEP and BLOCK are a snapshot that the ring node refreshes about every 60 ns.
-They are 0 after a ring reset until the first refresh.
+They are 0 after a ring reset until the first refresh. During a run, STEP names
+the next step while a gap runs, and BLOCK names the block that the engine waits
+for. After a run they hold the step and block at which it ended (NUM_STEPS - 1
+and NUM_BLOCKS - 1 after a normal end), and 0 from the first refresh after a
+core reset.
 
 Configuration writes (addresses 0x03 to 0x08) are refused while the lock is
 held. A refused write leaves the register unchanged and sets REFUSED. A write
@@ -172,10 +188,14 @@ is held or while CORE_READY is 0. ABORT is taken only while the lock is held
 and is otherwise ignored. Writing START and ABORT together is taken as ABORT.
 
 A write to ACC_ADDR starts a readout of that ACC word and clears READY. When the
-word arrives, ACC_LO and ACC_HI take it and READY is set. A write to ACC_ADDR
+word arrives, ACC_LO and ACC_HI take it and READY is set. READY is set at most
+5 ``ring_clk`` cycles after the edge that samples the write, also while a run
+updates ACC. A write sampled on the edge right after the one at which the
+previous readout set READY takes one cycle more. A write to ACC_ADDR
 while a readout is pending is refused. A readout pending at a core reset is
-dropped, with READY left at 0, and a new readout may then be started. After a
-ring reset no readout is pending.
+dropped, with READY left at 0, and a new readout may then be started. One
+written while the core is in reset is served once the core is out of it.
+After a ring reset no readout is pending.
 
 A read of ACC_NEXT returns the value of ACC_HI. When READY is 1, the same read
 starts the readout of the next word, at ACC_ADDR[6:0] + 1 modulo 128 (in 3.0
@@ -191,8 +211,8 @@ for at least three ring cycles.
 The host steps through ACC as follows: write ACC_ADDR with the first address,
 then for each word poll READY, read ACC_LO and read ACC_NEXT, or ACC_HI for the
 last word of a group so that nothing is left pending. If the response to an
-ACC_NEXT read is lost, the host reads ACC_ADDR[6:0] and writes it to ACC_ADDR
-again.
+ACC_NEXT read of word ``a`` is lost, the host waits for READY and writes
+``a`` to ACC_ADDR again.
 
 Release 3.0
 -----------
@@ -224,8 +244,8 @@ case                                                outcome
 readout of an ACC word that the engine is updating  the engine's read-modify-write of one word is not split; the
                                                     readout returns the word as it was before or after that
                                                     step's update, and the order is free
-readout during a run, of a word not yet updated     the value before the run (undefined before a step's first
-                                                    block)
+readout during a run, of a word not yet updated     the value that the word held before the run (undefined
+                                                    after power-up until it is first written)
 configuration write during a run                    refused, REFUSED set, register unchanged
 START during a run                                  refused, REFUSED set
 START while the core is in reset                    refused, REFUSED set (CORE_READY is 0)
@@ -239,11 +259,14 @@ capture word while CAP holds an unread block        not taken (``cap_ready`` low
 STEP_GAP pacing                                     the gap follows every step but the last of the run,
                                                     including the last step of a block; a block's forward
                                                     transform starts after it
-core reset during a run                             run aborted, ABORTED set, lock released, ``done`` low
-ring reset during a run                             run continues; ``done`` rises at its end
+core reset during a run                             run aborted, DONE and ABORTED set, lock released, ``done``
+                                                    low
+ring reset during a run                             run continues with the lock held (BUSY 1, configuration
+                                                    writes and START refused, ABORT taken); ``done`` rises at
+                                                    its end
 write of ACC_ADDR while a readout started by        refused, REFUSED set; the stepped word loads
 ACC_NEXT is pending
-read of ACC_NEXT while READY is 0 (1.1 to 2.0)     returns ACC_HI; no readout starts, REFUSED unchanged
+read of ACC_NEXT while READY is 0 (1.1 to 2.0)      returns ACC_HI; no readout starts, REFUSED unchanged
 read of ACC_NEXT while READY is 0 (2.1, 3.0)        returns ACC_HI; no readout starts, REFUSED set
 STATUS write of 1 to REFUSED in the flit right      REFUSED set by the read, then cleared by the write, in ring
 after a refused ACC_NEXT read (2.1)                 order; the node takes one flit a cycle, so a set and a clear

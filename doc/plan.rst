@@ -205,8 +205,9 @@ Schedule
 --------
 
 A run processes NUM_BLOCKS blocks. For each block the sequencer waits until
-CAP holds a full block, runs the forward transform, releases CAP to the capture
-port, and then runs NUM_STEPS steps. Each step has these phases.
+CAP holds a full block, runs the forward transform, whose loader releases CAP
+to the capture port once it has read the block, and then runs NUM_STEPS steps.
+Each step has these phases.
 
 1. Rotate and load. The loader reads SPEC in bit-reversed order, two bins for
    each WORK word, rotates them, does stage 1 and writes all four WORK macros
@@ -242,7 +243,7 @@ rotate and load, with stage 1                   256             256
 stages 2 to 8                                   about 952       about 1,904
 correlator drain and ACC update                 about 20        about 20
 step period at STEP_GAP = 0, planned            about 1,230     about 2,180
-step period at STEP_GAP = 0, measured (RTL)     1,246           2,081
+step period at STEP_GAP = 0, measured (RTL)     1,247           2,081
 forward transform, once per block, measured     1,357           2,193
 ==============================================  ==============  ==============
 
@@ -258,7 +259,8 @@ copies the configuration into its own registers at that point, so a later ring
 reset or register write does not change a run in progress. The run ends after
 the ACC update of the last step of the last block, or when ABORT is taken.
 
-ABORT is accepted only during a run. The core stops within a few cycles. An
+ABORT is accepted only during a run. ``done`` rises at most 6 ``ring_clk``
+cycles after the ``ring_clk`` edge that samples the ABORT flit. An
 ACC update that has begun is completed, so ACC holds the complete sums of
 every step that finished. The block in CAP and the capture fill count are
 discarded. The end of the run is then reported as for a normal end, with the
@@ -279,7 +281,8 @@ Core reset alone
   capture fill count restarts at 0. ACC keeps its content. The pass-through is
   untouched. The reset is reported to the ring node, which clears its
   configuration lock, any pending START, ABORT or readout request and any
-  half-done handshake, and sets the aborted status bit if a run was active.
+  half-done handshake, and sets the done and aborted status bits if a run was
+  active.
   The core stays in reset after the synchronized reset falls until the ring
   node has acknowledged the reset through a synchronizer, so a reset of any
   length is seen by the ring and no request from before it can start a run
@@ -291,7 +294,11 @@ Core reset alone
   ``core_rst_n`` rises.
 
 Ring reset alone
-  The registers take their reset values and flits in flight are dropped. A run
+  The registers take their reset values and flits in flight are dropped. The
+  configuration lock stays held while a run goes on, because it follows the
+  core's busy flag. BUSY then reads 1 from the first flit that the node takes,
+  configuration writes and START are refused with REFUSED set, and ABORT is
+  still accepted. A run
   in progress continues on the configuration that it took at START. The core
   clears its half-done status and readout handshakes, but it keeps the end of
   run notice pending until the ring node acknowledges it. The node repeats the
@@ -666,9 +673,12 @@ cell area                  9,372.8 um2
 macro area                 3,932.5 um2 (the seven macros)
 taps and end caps          2,947 cells, about 86 um2
 core                       131.112 x 196.560 um
-die                        133.920 x 200.880 um (26,903 um2)
+die                        133.920 x 200.880 um (26,901.85 um2)
 utilization at floorplan   52.0%
 =========================  =================================
+
+The die area stands in the specification's locked limits of 3.0, which hold it
+at 26,901 to 26,903 um2.
 
 The floorplan keeps 2.0's topology. The west column holds CAP at the south
 corner, SPEC two M4 pitches above it and ACC at the north corner beside the
