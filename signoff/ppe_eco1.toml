@@ -15,32 +15,33 @@ reason = """release 1.1 is a functional ECO on the routed 1.0 layout; the cells 
 1.0 logic whose every load moved to the ECO's new logic, so the ECO removed them"""
 # Written by scripts/eco_frozen.py from the ECO plan: the cells that the ECO removed.
 except = [
-  "_069623_", "_069624_", "_069645_", "_081895_", "_081896_", "_081897_",
-  "_081898_", "_081899_", "_081900_", "_081901_", "_081902_", "_081903_",
-  "_081904_", "_081905_", "_081906_", "_081907_", "_081908_", "_081909_",
-  "_081910_", "_081911_", "_081912_", "_081913_", "_081914_", "_081915_",
-  "_082352_", "_082505_", "_082519_", "_082522_", "_082523_", "_082526_",
-  "_082529_", "_082530_", "_082547_", "_082548_", "_082551_", "_082552_",
-  "_082553_", "_082555_", "_082556_", "_082557_", "_082558_", "_082559_",
-  "_082560_", "_082561_", "_082562_", "_082563_", "_082564_", "_082565_",
-  "_082566_", "_082567_", "_082568_", "_082569_", "_082570_", "_082571_",
-  "_082572_", "_082573_", "_082574_", "_082575_", "_082576_", "_082577_",
-  "_082578_", "_082579_", "_082580_", "_082581_", "_082582_", "_082583_",
-  "_082584_", "_082585_", "_082586_", "_082587_", "_082588_", "_082589_",
-  "_083178_", "_083179_", "_083180_", "_083181_", "_083182_", "_083183_",
-  "_083184_", "_083185_", "_083186_", "_083187_", "_083188_", "_083189_",
-  "_083190_", "_083191_", "_083192_", "_083193_", "_083194_", "_083195_",
-  "_083196_", "_083197_", "_083198_", "_083199_", "_083200_", "_083201_",
-  "_083202_", "_083203_", "_083204_", "_083205_", "_083206_", "_083207_",
-  "_083208_", "_083209_", "_083210_", "_083211_", "_083212_", "_083213_",
-  "_083214_", "_083215_", "_083216_", "_083217_", "_083218_", "_083219_",
-  "_083220_", "_083221_", "_083222_", "_083223_", "_083224_", "_083225_",
-  "_083226_", "_083227_", "_083228_", "_083229_", "_083230_", "_083231_",
-  "_083232_", "_083233_", "_083234_", "_083235_", "_083236_", "_083237_",
-  "_093398_", "_093403_", "_093453_", "_093858_", "_095311_", "_095312_",
-  "_095859_", "_095860_", "_096618_", "_096619_", "_096620_", "_096621_",
-  "_096937_", "_096938_", "_096939_", "_096940_", "_102096_", "_102097_",
-  "_102098_", "_102933_", "rebuffer2006", "rebuffer2007",
+  "_065972_", "_065973_", "_065974_", "_099068_", "_099069_", "_099070_",
+  "_099092_", "_099095_", "_099096_", "_099097_", "_099101_", "_099102_",
+  "_099106_", "_099107_", "_099108_", "_099182_", "_099183_", "_099185_",
+  "_099186_", "_099187_", "_099188_", "_099189_", "_099190_", "_099191_",
+  "_099192_", "_099193_", "_099195_", "_099196_", "_099197_", "_099198_",
+  "_099199_", "_099200_", "_099201_", "_099202_", "_099203_", "_099204_",
+  "_099205_", "_099206_", "_099207_", "_099208_", "_099209_", "_099210_",
+  "_099211_", "_099212_", "_099213_", "_099214_", "_099217_", "_099218_",
+  "_099219_", "_099220_", "_099221_", "_099222_", "_099223_", "_099224_",
+  "_099225_", "_099226_", "_099227_", "_099228_", "_099229_", "_099230_",
+  "_099231_", "_099232_", "_099233_", "_099234_", "_099235_", "_099236_",
+  "_099237_", "_099238_", "_099239_", "_099240_", "_099241_", "_099242_",
+  "_099243_", "_099244_", "_099245_", "_099246_", "_099247_", "_099248_",
+  "_099249_", "_099250_", "_099251_", "_099252_", "_099253_", "_099254_",
+  "_099255_", "_099256_", "_099257_", "_099258_", "_099259_", "_099260_",
+  "_099261_", "_099262_", "_099263_", "_099264_", "_099265_", "_099266_",
+  "_099267_", "_099268_", "_099269_", "_099270_", "_099271_", "_099272_",
+  "_099273_", "_099274_", "_099275_", "_099276_", "_099277_", "_099278_",
+  "_099279_", "_099280_", "_099281_", "_099282_", "_099283_", "_099284_",
+  "_099285_", "_099286_", "_099287_", "_099288_", "_099289_", "_099290_",
+  "_099291_", "_099292_", "_099293_", "_099294_", "_099295_", "_099296_",
+  "_099297_", "_099298_", "_099299_", "_099300_", "_099301_", "_099302_",
+  "_099303_", "_099304_", "_099305_", "_099306_", "_099307_", "_099308_",
+  "_099309_", "_099310_", "_099311_", "_099312_", "_099313_", "_099314_",
+  "_099315_", "_099316_", "_099317_", "_099318_", "_099319_", "_099320_",
+  "_099321_", "_099322_", "_099323_", "_106691_", "rebuffer2029", "rebuffer2057",
+  "rebuffer2058",
 ]
 
 [[mode]]
