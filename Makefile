@@ -565,7 +565,7 @@ eco2-insertion: l4
 # A REVISION read taken from a net that also holds for a PHASE_STEP read, which random flits
 # don't tell apart: the plan's proof must refuse it.
 eco2-planted: eco2-plan
-	sed 's/^revision_low .*/revision_low   NAND2  A=_031395_ B=_014634_/; s/^revision_high .*/revision_high  NAND2  A=_014634_ B=_014634_/' \
+	sed 's/^revision_low .*/revision_low   NAND2  A=_054563_ B=_013551_/; s/^revision_high .*/revision_high  NAND2  A=_013551_ B=_013551_/' \
 	  eco/eco2/gates.txt > $(ECO2_BUILD)/gates_planted.txt
 	! cmp -s eco/eco2/gates.txt $(ECO2_BUILD)/gates_planted.txt
 	if python3 eco/eco2/plan.py --old $(L4_BUILD)/6_final.v --new $(ECO2_BUILD)/1_synth.v --liberty $(LIBERTY) \

@@ -2,31 +2,31 @@
 # was found by eco/eco2/plan.py --explore, and the plan proves every changed register against the
 # synthesized netlist of the patched RTL.
 #
-#   _014634_  read strobe (a valid read flit for this node)
-#   _014640_  flit address 0x0D (ACC_NEXT)
-#   _014637_  flit address bits 7:4 all 0
-#   _014639_  flit address bits 3:2 both 1
-#   _014657_  flit address bits 1:0 both 0
-#   _013335_  READY
-#   _014695_  ring reset released
-#   _056553_  refused, next state in 2.0
-#   _031472_  middle_data[0], next state in 2.0
-#   _044074_  middle_data[1], next state in 2.0
+#   _013551_  read strobe (a valid read flit for this node)
+#   _013557_  flit address 0x0D (ACC_NEXT)
+#   _013554_  flit address bits 7:4 all 0
+#   _013556_  flit address bits 3:2 both 1
+#   _013574_  flit address bits 1:0 both 0
+#   _013289_  READY
+#   _013696_  ring reset released
+#   _054487_  refused, next state in 2.0
+#   _054570_  middle_data[0], next state in 2.0
+#   _054576_  middle_data[1], next state in 2.0
 
 # REFUSED
 # An ACC_NEXT read with READY low and the ring out of reset sets REFUSED.
-next_read      NAND2  A=_014634_ B=_014640_
-early_read     NOR2   A=next_read B=_013335_
-refused_clear  AOI22  A1=_056553_ A2=_056553_ B1=early_read B2=_014695_
+next_read      NAND2  A=_013551_ B=_013557_
+early_read     NOR2   A=next_read B=_013289_
+refused_clear  AOI22  A1=_054487_ A2=_054487_ B1=early_read B2=_013696_
 refused_next   INV    A=refused_clear
 
 # REVISION
 # A read of REVISION (address 0x0C) clears bit 0 and sets bit 1 of the response, so that it reads 2.
-revision_low   NAND2  A=_014634_ B=_014637_
-revision_high  NAND2  A=_014639_ B=_014657_
-bit0_clear     OAI22  A1=revision_low A2=revision_high B1=_031472_ B2=_031472_
+revision_low   NAND2  A=_013551_ B=_013554_
+revision_high  NAND2  A=_013556_ B=_013574_
+bit0_clear     OAI22  A1=revision_low A2=revision_high B1=_054570_ B2=_054570_
 bit0_next      INV    A=bit0_clear
-bit1_hold      INV    A=_044074_
+bit1_hold      INV    A=_054576_
 bit1_next      OAI22  A1=revision_low A2=revision_high B1=bit1_hold B2=bit1_hold
 
 # REWIRED PINS

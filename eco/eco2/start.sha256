@@ -1,1 +1,1 @@
-26c4ee9a4155a3efe66899bc7c1fcfc2fbdf03f4a10b3d9ce6fb58e45531bbf9  build/ppe_l4/6_final.def
+5bed25caa73bdb70d53b5b8e5d6e917bbba36aaedf285ebe50b54232ccad621b  build/ppe_l4/6_final.def
