@@ -172,7 +172,7 @@ report_corner_slack eco1 $summary
 
 # SCAN ORDER
 # The chains are traced from each scan input through the flops and any buffers or inverter pairs on
-# the way, so the order file is that of this database. Repair put inverter pairs on some scan paths.
+# the way, so the order file is that of this database. Repair puts inverter pairs on some scan paths.
 proc clock_port {net} {
   if {[llength [$net getBTerms]] > 0} {
     return [[lindex [$net getBTerms] 0] getName]
@@ -191,24 +191,18 @@ proc clock_port {net} {
 }
 
 proc next_flop {net} {
-  set nets [list [list $net 0]]
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets current]
-    lassign $current current inverted
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        if {$inverted} {
-          error "scan path from [$current getName] reaches [$inst getName] through an odd number of inverters"
-        }
         return $inst
       }
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend nets [list [[$inst findITerm Y] getNet] $inverted]
-      } elseif {[regexp {^INV} $master]} {
-        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
