@@ -15,9 +15,3 @@ set pin_view views/1.1/ppe.lef
 # margin, and keeps each port's buffer, which setup repair took from cap_valid.
 set hold_margin 12
 set keep_port_buffers 1
-
-# CLOCK TREES
-# The grade's routed tree came out 10.5 ps faster than 1.1's at SS, outside the 10 ps on which the
-# chip's hold at the ports rests, so a BUFx6f ahead of the core clock's tree adds about 16 ps at SS
-# and 9 ps at FF.
-set clock_root_delay {core_clk BUFx6f_ASAP7_75t_L}
