@@ -222,6 +222,14 @@ read_sdc $::env(SDC)
 detailed_placement
 optimize_mirroring
 global_connect
+
+# The spare islands are FIRM from here on, so that the legalization after the clock tree and each
+# repair can't pull their cells out of the island.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
