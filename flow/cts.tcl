@@ -34,9 +34,11 @@ if {$keep_port_buffers} {
 }
 
 # CLOCK GATES
-# Each gate goes to the middle of its registers, so that its branch starts where its loads are.
+# Each gate goes to the middle of its registers, so that its branch starts where its loads are. The
+# spare islands' gates are FIRM and stay in their islands.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[$inst getPlacementStatus] eq "FIRM"} continue
   set count 0
   set sum_x 0
   set sum_y 0
