@@ -8,7 +8,7 @@
 #   _013556_  flit address bits 3:2 both 1
 #   _013574_  flit address bits 1:0 both 0
 #   _013289_  READY
-#   _013696_  ring reset released
+#   _010495_  ring reset released
 #   _054487_  refused, next state in 2.0
 #   _054570_  middle_data[0], next state in 2.0
 #   _054576_  middle_data[1], next state in 2.0
@@ -17,7 +17,7 @@
 # An ACC_NEXT read with READY low and the ring out of reset sets REFUSED.
 next_read      NAND2  A=_013551_ B=_013557_
 early_read     NOR2   A=next_read B=_013289_
-refused_clear  AOI22  A1=_054487_ A2=_054487_ B1=early_read B2=_013696_
+refused_clear  AOI22  A1=_054487_ A2=_054487_ B1=early_read B2=_010495_
 refused_next   INV    A=refused_clear
 
 # REVISION

@@ -1,1 +1,1 @@
-5bed25caa73bdb70d53b5b8e5d6e917bbba36aaedf285ebe50b54232ccad621b  build/ppe_l4/6_final.def
+56fd30a79a58ad679ea0989685a1e62de8803fc4e82a01aeed63a92f0601dea5  build/ppe_l4/6_final.def
