@@ -35,8 +35,8 @@ Each model is written in a session with that corner alone, from the
 functional SDC without driving cells, so no driver delay is counted into its
 arcs. Its setup and hold constraints already hold the block's 5% derates, while
 its clock-to-output arcs do not, so the chip's own derates must be applied to
-the model's delays as to any cell's. On ``pt_out_valid`` at SS the model of run r03
-gives 387.1 to 406.0 ps from the clock pin, within the 450 ps that the block's
+the model's delays as to any cell's. On ``pt_out_valid`` at SS the model of run r11
+gives 379.2 to 398.9 ps from the clock pin, within the 450 ps that the block's
 port budget allows.
 
 In both SDC files the port delays refer to the register whose clock arrival
@@ -88,8 +88,10 @@ with vias at every crossing with our M7 straps of the same net.
 The static drop limit of 3% per rail covers the whole path from the bumps to
 the cells, so the chip's share and the block's share together must stay
 within it. With the M8 grid above, the block's own share at its workload is
-16.1 mV, 2.30% of the supply, at the worst offset (run r03), which leaves
-0.70% to the chip's grid. A sparser M8 grid raises the block's share.
+16.2 mV, 2.32% of the supply, which leaves 0.68% to the chip's grid. This is
+sign-off's figure in run r11 at the recorded worst rows of the chip's grid,
+whose offsets were last swept in run r03. A sparser M8 grid raises the
+block's share.
 
 Clocks
 ------
@@ -102,17 +104,18 @@ domain crossings), so the chip need not relate them.
 clock         func     shift     uncertainty          insertion, mean (SS / TT /
               period   period    setup / hold         FF)
 ============  =======  ========  ===================  ==========================
-``core_clk``  1.0 ns   10 ns     30 / 10 ps           268.1 / 195.5 / 160.1 ps
-``ring_clk``  10 ns    10 ns     300 / 10 ps          120.9 / 81.3 / 70.8 ps
+``core_clk``  1.0 ns   10 ns     30 / 10 ps           261.4 / 193.7 / 155.1 ps
+``ring_clk``  10 ns    10 ns     300 / 10 ps          113.3 / 83.1 / 65.8 ps
 ============  =======  ========  ===================  ==========================
 
-The mean insertion at SS and FF is the clock report of the final layout of
-run r03 (the mean over all registers), and at TT the midpoint of the rising
-clock tree paths in the TT model. The models carry the earliest and latest
-arrival as ``min_clock_tree_path`` and ``max_clock_tree_path``. The clock
-report times the clock pin behind a BUFx4, as sign-off does, while the models
-count no driver, so their midpoints read 5 ps (``core_clk``) and 12 ps
-(``ring_clk``) less at SS.
+The mean insertion at SS, TT and FF is measured by
+``scripts/clock_insertion.tcl`` with extracted wires on the final layout of
+release 1.1 in run r11, whose clock tree is 1.0's (the mean over all
+registers). The models carry the earliest and latest arrival as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The measurement times the
+clock pin behind a BUFx4, as sign-off does, while the models count no driver,
+so their midpoints read less at SS, 257.4 ps on ``core_clk`` and 103.2 ps on
+``ring_clk``.
 
 Resets
 ------
@@ -228,9 +231,9 @@ SPEC, 31 mW in all, in every run.
 run         activity window   standard       pass-through     macros   block
             (us)              cells (mW)     (mW)             (mW)     (mW)
 ==========  ================  =============  ===============  =======  ===========
-workload    1.0 to 72.3       13.76          5.07             31       49.8
-idle        2.0 to 21.0       1.64           4.08             31       36.7
-quarter     78.7 to 343.5     4.96           5.06             31       41.0
+workload    1.0 to 72.3       13.45          4.87             31       49.3
+idle        2.0 to 21.0       1.50           3.89             31       36.4
+quarter     78.7 to 343.5     4.77           4.87             31       40.6
 ==========  ================  =============  ===============  =======  ===========
 
 The three runs are the bench's ``workload``, ``idle`` and ``quarter`` tests.
@@ -239,11 +242,11 @@ run, from the first rise of ``cap_ready`` to ``done``, and that of idle from
 2.0 to 21.0 us, inside the bench's idle period (``idle_start_ns`` to
 ``idle_end_ns`` of its ``FIGURE`` lines). ``make power`` prints these figures
 and writes them to ``reports/power.json`` in the build. The figures are those
-of run r03. For standard cells alone, idle is 11.9% and quarter duty 36.1% of
+of run r11. For standard cells alone, idle is 11.1% and quarter duty 35.4% of
 the full load, against limits of 15% and 38%.
 
-The sign-off's own power check gives 80.2 mW over the workload's steady phase
-(5.6 to 70.2 us) at TT in run r03. It counts 61.5 mW for the macros, from
+The sign-off's own power check gives 79.7 mW over the workload's steady phase
+(5.6 to 70.2 us) at TT in run r11. It counts 61.5 mW for the macros, from
 their Liberty models together with the specification's figures, where the
 table above counts 31 mW. The drop figures under Supplies rest on the higher
 figure.
@@ -277,9 +280,12 @@ ACC_NEXT, against four transactions and 16 cycles with the 1.0 sequence
 The 1.1 views stand in ``views/1.1/`` beside those of 1.0, written by
 ``make eco1-views-commit``. The LEF and both SDC files are byte for byte those
 of 1.0. The Liberty models are written again from the ECO's layout, so their
-table indexes and values differ slightly from those of 1.0, while the port
-timing they give is the same to the tenth of a picosecond (``pt_out_valid``
-at SS is 387.1 to 406.0 ps in both). The scan order is traced from the ECO's
+table indexes and values differ slightly from those of 1.0. In run r11 the
+port timing they give is 1.0's to a few tenths of a picosecond
+(``pt_out_valid`` at SS is 379.2 to 398.9 ps in both), except at ``done`` and
+``scan_out[15:14]``. Their clock-to-output delays at SS are 384.4 to 407.3 ps
+and 305.9 to 318.6 ps, against 378.9 to 400.8 ps and 297.2 to 314.3 ps in
+1.0. The scan order is traced from the ECO's
 database. The ECO adds no flip-flop, so every chain, its length and its order
 are those of 1.0, and only the file's first line differs.
 
@@ -305,51 +311,51 @@ A chip that swaps 1.1 for the grade must redo the following.
   450 ps, ring 4.0 ns), so the chip's side of each port path keeps its
   budget but the block's side has 91 ps less.
 - Check hold again at the ports whose margin in the grade's FF view is below
-  1.1's (table below). The mean insertion moved by at most 7.0 ps, within
+  1.1's (table below). The mean insertion moved by at most 3.9 ps, within
   the 10 ps that the chip's balance allows.
 - Provide the same M8 grid as for 1.0 (each net every 40 um at any offset).
   The block's share of the drop is 2.2% at 1.1 GHz, because the chip's grid
   takes about 0.77% there.
 
 The mean insertion at the registers of each clock, measured on both final
-layouts with extracted wires by ``scripts/clock_insertion.tcl`` (run r07's
-layout; a BUFx6f ahead of the core clock's tree holds it near 1.1's):
+layouts with extracted wires by ``scripts/clock_insertion.tcl`` (run r11):
 
 ============  ======  ========  ==========  ===============
 clock         corner  1.1 (ps)  grade (ps)  difference (ps)
 ============  ======  ========  ==========  ===============
-``core_clk``  SS      268.1     273.5       +5.3
-``core_clk``  TT      199.4     202.3       +2.9
-``core_clk``  FF      160.1     162.0       +1.8
-``ring_clk``  SS      121.3     114.3       -7.0
-``ring_clk``  TT      89.3      84.0        -5.3
-``ring_clk``  FF      71.0      66.7        -4.3
+``core_clk``  SS      261.4     257.5       -3.9
+``core_clk``  TT      193.7     190.2       -3.5
+``core_clk``  FF      155.1     152.0       -3.1
+``ring_clk``  SS      113.3     114.1       +0.7
+``ring_clk``  TT      83.1      84.0        +0.9
+``ring_clk``  FF      65.8      66.8        +1.0
 ============  ======  ========  ==========  ===============
 
-The hold margin at FF of each port whose margin is smaller in the grade than
-in 1.1, as ``scripts/check_view_timing.py`` reads it from the FF views with a
-0 ps minimum delay at the chip's side. The chip must time these ports again.
-At ``ring_in_valid`` the margin grew from 9.6 to 21.8 ps.
+The hold margin at FF in run r11 of each port whose margin is smaller in the
+grade than in 1.1, as ``scripts/check_view_timing.py`` reads it from the FF
+views with a 0 ps minimum delay at the chip's side. The chip must time these
+ports again. At ``pt_in_data`` the margin grew from 10.4 to 13.1 ps.
 
 ===================  ===========  =============
 port                 1.1 (ps)     grade (ps)
 ===================  ===========  =============
-``cap_data``         26.8         16.6
-``pt_in_data``       13.0         10.1
-``pt_in_valid``      26.5         20.6
-``pt_out_data``      27.9         18.0
-``pt_out_valid``     33.7         26.2
-``ring_out_data``    33.7         29.2
-``ring_out_valid``   33.5         28.8
-``scan_in[0:13]``    17.7         16.9
-``scan_out[0:13]``   26.1         23.9
+``cap_valid``        41.9         37.6
+``done``             39.9         35.6
+``pt_in_valid``      31.3         28.8
+``pt_out_data``      34.5         17.6
+``pt_out_valid``     30.3         19.7
+``ring_in_valid``    16.2         13.9
+``ring_out_data``    34.8         31.3
+``ring_out_valid``   35.4         30.3
+``scan_out[0:13]``   28.3         24.3
 ===================  ===========  =============
 
-The grade's standard cells without the pass-through draw 15.03 mW at full
-load, 1.77 mW idle (11.8%) and 5.39 mW at quarter duty (35.9%), at TT from
-the bench at 0.910 ns, and the whole block 55.2 mW at full load with the
-macros at 4.4 and 7.7 mW (run r07). Its drop is 1.90% on VDD and 1.84% on
-VSS at the worst offsets of the chip's rows. The views stand in
+The grade's standard cells without the pass-through draw 15.13 mW at full
+load, 1.80 mW idle (11.9%) and 5.44 mW at quarter duty (36.0%), at TT from
+the bench at 0.910 ns, and the whole block 55.1 mW at full load with the
+macros at 4.4 and 7.7 mW (run r11). Sign-off gives its drop as 1.92% on VDD
+and 1.83% on VSS in run r11, at the recorded worst rows of the chip's grid,
+whose offsets were last swept in run r07. The views stand in
 ``views/1100``, written by ``make grade-views-commit``.
 
 Four-lane derivative
@@ -400,21 +406,23 @@ over the taller core (y 2.151 to 196.569 um). The chip must provide the same
 M8 grid as for 1.x (each net every 40 um at any offset, with vias at every
 crossing with our M7 straps of the same net). Four lanes draw about 1.1 to
 1.15 times 1.0's current through that grid, so the chip's share grows beyond
-0.70%, and the block keeps 2.2% per rail. Its drop at the worst offsets of
-the chip's rows is 1.834% on VDD and 1.956% on VSS, with the VDD rows 1.4 um and the VSS rows 12.5 um above the south edge (run r08).
+0.68%, and the block keeps 2.2% per rail. Sign-off gives its drop as 1.835%
+on VDD and 1.957% on VSS in run r11, at the recorded worst rows of the chip's
+grid, with the VDD rows 1.4 um and the VSS rows 12.5 um above the south edge.
+The offsets were last swept in run r08.
 
 Clocks and power
 ~~~~~~~~~~~~~~~~
 
 Periods and uncertainties are those of 1.x. The mean insertion at the
 registers of each clock, measured on the derivative's final layout with
-extracted wires by ``scripts/clock_insertion.tcl`` (run r08):
+extracted wires by ``scripts/clock_insertion.tcl`` (run r11):
 
 ============  ========  ========  ========
 clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``core_clk``  272.3     199.7     158.2
-``ring_clk``  132.9     97.3      77.0
+``core_clk``  240.7     175.3     138.1
+``ring_clk``  104.4     76.6      60.6
 ============  ========  ========  ========
 
 The 170 spare flops sit behind gates whose enable is tied low, take no edge
@@ -422,7 +430,7 @@ in the functional mode and are counted apart.
 
 At TT, with the final layout's parasitics, the macros at 31 mW as in 1.x and
 the idle window taken from the bench's own idle figures, the three activity
-runs give 19.00 mW of standard cells at full load, 2.10 mW idle (11.0%) and 6.73 mW at quarter duty (35.4%). With the pass-through and the macros the block takes 54.9, 37.0 and 42.6 mW (run r08).
+runs give 18.91 mW of standard cells at full load, 1.87 mW idle (9.9%) and 6.54 mW at quarter duty (34.6%). With the pass-through and the macros the block takes 54.9, 36.9 and 42.5 mW (run r11).
 
 Scan has 16 chains as in 1.x. Chains 0 to 13 on ``core_clk`` hold 861 or 862
 flip-flops, the spare flops among them, and chains 14 and 15 on ``ring_clk``
@@ -486,16 +494,16 @@ A chip takes it with new masks of those layers alone:
 =========  ==========================================  ===========================
 mask       content                                     shapes only in 2.0 / 2.1
 =========  ==========================================  ===========================
-M1, V1     pin access of the rewired cells             54 / 65 each
-M2         wires                                       255 / 270
-V2         vias                                        79 / 90
-M3         wires                                       177 / 401
-V3         vias                                        21 / 154
-M4         wires                                       34 / 246
+M1, V1     pin access of the rewired cells             44 / 54 each
+M2         wires                                       220 / 216
+V2         vias                                        70 / 66
+M3         wires                                       152 / 320
+V3         vias                                        15 / 127
+M4         wires                                       24 / 202
 =========  ==========================================  ===========================
 
 No base layer, no wire or via above M4, no pin and no supply shape differs
-(``scripts/gds_layers.py`` on the two GDS files, run r09).
+(``scripts/gds_layers.py`` on the two GDS files, run r11).
 
 Two things change in the ring node (Conesus-PPE interface, section Registers):
 
@@ -527,10 +535,11 @@ island                   used    function
 =======================  ======  ============================================
 
 The changed paths are ring-to-ring at 10 ns. Through the spares the least
-setup margin is 9.08 ns at SS and the least hold margin 42.3 ps at FF, and
-every other path keeps 2.0's cells and margins. The mean insertion of each
-clock is within 0.1 ps of 2.0's at SS, TT and FF (``make eco2-insertion``,
-run r09), and the port budgets and the drop are 2.0's.
+setup margin is 9.08 ns at SS and the least hold margin 42.3 ps at FF (run
+r09), and every other path keeps 2.0's cells and margins. The mean insertion
+of each clock is within 0.1 ps of 2.0's at SS, TT and FF
+(``make eco2-insertion``, run r11), and the port budgets and the drop are
+2.0's.
 
 85 islands with 1,265 spare cells are left. Island ``r12c03`` has one NOR2,
 both BUF, the XOR2, its clock gate and both flops left; its other logic cells
@@ -584,28 +593,29 @@ Supplies and drop
 
 The M7 supply pins are straps of 0.544 um at the same x positions as in 2.x,
 over the taller core. The chip must provide the same M8 grid as for 2.x. The
-block keeps 2.2% per rail. Its drop at the worst offsets of the chip's rows is
-1.974% on VDD and 1.905% on VSS, with the VDD rows 1.4 um and the VSS rows
-12.5 um above the south edge (run r10). Every standard-cell rail has a via up
+block keeps 2.2% per rail. Sign-off gives its drop as 1.985% on VDD and
+1.907% on VSS in run r11, at the recorded worst rows of the chip's grid, with
+the VDD rows 1.4 um and the VSS rows 12.5 um above the south edge. The
+offsets were last swept in run r10. Every standard-cell rail has a via up
 to the M5 straps within two strap pitches.
 
 Clocks and power
 ~~~~~~~~~~~~~~~~
 
 The mean insertion at the registers of each clock, on the final layout with
-extracted wires (``scripts/clock_insertion.tcl``, run r10):
+extracted wires (``scripts/clock_insertion.tcl``, run r11):
 
 ============  ========  ========  ========
 clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``core_clk``  267.9     196.5     155.4
-``ring_clk``  134.8     99.3      78.9
+``core_clk``  282.4     207.6     165.6
+``ring_clk``  117.8     86.6      68.7
 ============  ========  ========  ========
 
 At TT, with the final layout's parasitics and the macros at 31 mW, the three
-activity runs give 18.88 mW of standard cells at full load, 1.95 mW idle
-(10.3%) and 6.58 mW at quarter duty (34.9%). With the pass-through and the
-macros the block takes 55.3, 37.3 and 43.0 mW (run r10).
+activity runs give 19.24 mW of standard cells at full load, 2.05 mW idle
+(10.7%) and 6.76 mW at quarter duty (35.1%). With the pass-through and the
+macros the block takes 55.6, 37.3 and 43.1 mW (run r11).
 
 Scan has 16 chains as in 2.x. Chains 0 to 13 on ``core_clk`` hold 862 or 863
 flip-flops, the spare flops among them, and chains 14 and 15 on ``ring_clk``
