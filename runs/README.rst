@@ -183,3 +183,84 @@ macros, in um2.
      - 0
      - 15,252 (cells 11,320, 3.0)
      - ``release_3.0.rst``
+   * - r11, first layouts of the mended sources
+     - routed; LEFs compared with the released ones
+     - not signed off
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded; every capture pin had moved
+     - ``r11_reset_mend.rst``
+   * - r11, 1.0, working tree
+     - routed, full sign-off of 1.0
+     - +37.9 (sign-off)
+     - 0
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0
+     - 13,692 (cells 10,101)
+     - ``r11_reset_mend.rst``
+   * - r11, 1.1 (ECO on the new 1.0), working tree
+     - routed, full sign-off of 1.1
+     - +37.9 (sign-off)
+     - 0
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0
+     - 13,695 (cells 10,104)
+     - ``r11_reset_mend.rst``
+   * - r11, grade with a buffer ahead of its core tree
+     - routed, full sign-off of the grade
+     - +8.2 (sign-off)
+     - 0
+     - +10.9 at FF (sign-off)
+     - 0
+     - 0
+     - not recorded; core insertion 10.9 ps above 1.1's at SS
+     - ``r11_reset_mend.rst``
+   * - r11, grade, working tree
+     - routed, full sign-off of the grade
+     - +16.0 (sign-off)
+     - 0
+     - +10.0 at FF (sign-off)
+     - 0
+     - 0
+     - 14,025 (cells 10,434)
+     - ``r11_reset_mend.rst``
+   * - r11, derivatives with scattered spare islands
+     - routed, full sign-off of 2.0 and 3.0
+     - +34.7 (2.0), +31.7 (3.0) (sign-off)
+     - 0
+     - +2.4 (2.0), +5.8 (3.0) at FF (sign-off)
+     - 0
+     - 0
+     - not recorded; the own spare check failed
+     - ``r11_reset_mend.rst``
+   * - r11, 2.0, working tree
+     - routed, full sign-off of the derivative
+     - +42.5 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0
+     - 14,831 (cells 11,240)
+     - ``r11_reset_mend.rst``
+   * - r11, 2.1 (metal-only on the new 2.0), working tree
+     - routed, full sign-off of 2.1
+     - +42.5 (sign-off)
+     - 0
+     - +5.8 at FF (sign-off)
+     - 0
+     - 0
+     - 14,831 (cells 11,240)
+     - ``r11_reset_mend.rst``
+   * - r11, 3.0, working tree
+     - routed, full sign-off of the deeper derivative
+     - +35.5 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0
+     - 15,261 (cells 11,329)
+     - ``r11_reset_mend.rst``
