@@ -208,6 +208,12 @@ against the patched RTL's netlist, but no own proof covers 2.1 against the
 RTL in full on this layout. A trial with both resets named in the proof's
 set-up had not ended after 17 minutes and was stopped.
 
+CI
+--
+
+A clean clone of ``e26d4fb`` with an empty home folder passed all 28 steps
+of ``.ci/run`` in 18 minutes on an idle machine.
+
 Not run or open
 ---------------
 
