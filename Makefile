@@ -88,14 +88,15 @@ eco2-mutant-proofs: eco2-src
 # SIGN-OFF
 # Rebuilds the 1.0 layout, the ECO, the 1.1 GHz grade, the four-lane derivative, its metal-only revision
 # and the deeper-accumulator derivative from the sources, runs the sign-off command on all six and the
-# project's own checks on every layout beside it. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and the release target runs the
-# release bars.
+# project's own checks on every layout beside it; the own checks go on past a failing one (-k), so that
+# every layout's checks run and each failure is reported. SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# and the release target runs the release bars.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks release
 signoff: layout eco1 grade l4 eco2 s128
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) own-checks eco1-checks grade-checks l4-checks eco2-checks s128-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k own-checks eco1-checks grade-checks l4-checks eco2-checks s128-checks > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/ppe.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/ppe_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
