@@ -264,3 +264,13 @@ macros, in um2.
      - 0
      - 15,261 (cells 11,329)
      - ``r11_reset_mend.rst``
+   * - r12, make signoff, clean checkout of the mended sources
+     - routed, full sign-off of all six configurations (layouts equal to
+       r11's); 2.1's own proof INCONCLUSIVE, so not signed off
+     - +16.0 to +42.5 (sign-off; 1.0 +37.9)
+     - 0
+     - +5.8 at FF (sign-off, 2.0 and 2.1)
+     - 0
+     - 0
+     - as r11
+     - ``r12_clean_signoff.rst``
