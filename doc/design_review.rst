@@ -393,8 +393,10 @@ requirements, the plan, the derivative's limits and the records of releases
        proves the layout equal to it, sign-off's ``rtl`` check and the own
        proof compare it with the patched RTL.
      - sign-off's ``equiv`` and ``rtl`` on 2.1 (run r09: no ring-node
-       register left to random cycles), the own proof (``make eco2-equiv``)
-       and the plan's proof of every endpoint in reach of the ring node
+       register left to random cycles), the own proof (``make eco2-equiv``:
+       EQUIVALENT in run r09, INCONCLUSIVE on the layout of runs r11 and r12,
+       listed as open) and the plan's proof of every endpoint in reach of the
+       ring node
    * - MR3
      - The locked 1.1 bench patch expects REVISION to read 1 and REFUSED to
        stay clear after an ACC_NEXT read with READY 0, so the locked bench
